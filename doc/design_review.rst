@@ -1,0 +1,133 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst    Plan review findings and their cover
+.. ---------------------------------------------------------------------------
+
+=========================
+Barbel-RFC design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by reading only, before any
+design work, and a second reading later added the S rows. Each finding is
+listed below with its failing case, its severity, the fix now in the
+specification and the testbench run or flow run that covers it. Bench runs are
+named by their plusargs (tb/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With candidates at a fixed rotation of the output byte, a half-burst
+       byte-lane layout puts eight bytes on seven output bytes, so a
+       codeword with two fail bits is reported correctable. Byte group 0 had
+       no candidate in bank 8
+     - high
+     - The candidate table is derived from a listed set of scrambles, each
+       reachable, with every output byte's 16 candidates spanning all nine
+       banks
+     - Generator check, model check at the start of every run,
+       ``test=scrambles``
+   * - R2
+     - With three lanes a region took 1,031 cycles against a bound of 520
+       for any lane count
+     - medium
+     - The bound follows the lane count (``2048 / LANES + 8``). Three lanes
+       stay a half-rate sizing option
+     - ``FIGURE region_cycles`` and ``FIGURE lanes`` of ``test=workload``,
+       first-synthesis cell counts in runs/
+   * - R3
+     - A second region overwrote unread log records with nothing to mark it
+     - medium
+     - The log is held after a classification that wrote records, until
+       released. A classification while held writes no records and sets
+       LOG_OVERRUN
+     - ``test=log``
+   * - R4
+     - A transfer in the first cycle after ``ahb_hresetn``, or a
+       ``vd_start`` right after ``rst_core_n``, was lost behind a reset
+       synchronizer
+     - high
+     - ``ahb_hresetn`` resets the hclk domain directly. ``vd_ready`` shows
+       when a start is taken
+     - ``test=resets``
+   * - R5
+     - A late acknowledge of an access from before ``ahb_hresetn``
+       completed the next transfer with OKAY, and a core reset during an
+       acknowledge returned reset data with OKAY
+     - high
+     - The core returns a busy level until its acknowledge falls, and the
+       hclk side requests only when it reads low. After a core reset only
+       unacknowledged transfers get ERROR
+     - ``test=resets``
+   * - R6
+     - Busy ended at the last read, so a limit write or a start at
+       ``T+514`` was taken while locations 508 to 511 were still judged
+     - medium
+     - Busy lasts to the last log write (``T+519``) and guards
+       configuration, starts, the log restart and the lane clock gate
+     - ``test=busy``
+   * - R7
+     - A region uncorrectable at all 512 locations wrapped a 9-bit count
+       to 0
+     - medium
+     - A 10-bit record count (0 to 512)
+     - ``test=log``
+   * - R8
+     - 256 capture pins did not fit on one layer beside a 190 um channel
+     - medium
+     - Capture pins use Metal3 and Metal5, and Metal5 straps stay off the
+       west 50 um of each channel
+     - Pin script and ``make check-floorplan`` in CI
+   * - R9
+     - The cells ceiling of 64,000 lets a netlist of up to 96,000 logic
+       cells pass the size check
+     - none
+     - No change. 32,000 is an estimate that synthesis settings move by
+       half. The planned size is held by the first-synthesis count and the
+       die area at freeze
+     - First-synthesis record in runs/
+   * - S1
+     - A port start and a host CLEAR or BIST_START taken in the same cycle
+       had no defined winner, so either a start offered with ``vd_ready``
+       high was lost or an OKAY host command never ran
+     - high
+     - ``vd_start`` wins whenever ``vd_ready`` is high. The host command
+       taken in that cycle has no effect and is answered with ERROR
+     - ``test=resets`` (collision cases)
+   * - S2
+     - A core reset close to a capture write can leave fails at a wrong
+       location, and the bitmap was then used as valid
+     - high
+     - A core reset marks the bitmap invalid and empties the log. The core
+       clears the bitmap by itself before ``cap_ready`` and ``vd_ready``
+       rise
+     - ``test=resets``
+   * - S3
+     - A March program overwrote held log records, and a log read during
+       BIST returned test data with OKAY
+     - high
+     - BIST_START is refused while the log is held, a log read while BIST
+       runs gets ERROR, and a March program sets the log count to 0
+     - ``test=march``, ``test=log``
+   * - S4
+     - A two-cycle core reset just after the core took a host START found
+       the request still raised and replayed it
+     - high
+     - The core's request synchronizer resets to high. The core takes no
+       request and reports itself in reset until it reads low
+     - ``test=resets``
+   * - S5
+     - After ``ahb_hresetn`` a new transfer changed the held address of a
+       log read still waiting in the core
+     - high
+     - The core copies address, direction and write data into its own
+       registers when it takes a request and uses only the copies
+     - ``test=resets``

@@ -1,0 +1,490 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst    Barbel-RFC specification, floorplan and clocking
+.. ---------------------------------------------------------------------------
+
+=============================
+Barbel-RFC specification
+=============================
+
+1 Design
+========
+
+Barbel-RFC is the post-repair ECC residual fail classifier of a DRAM tester's
+per-site capture ASIC. Redundancy analysis has already chosen the row and
+column substitutions. The classifier decides which of the remaining fails the
+device's on-die ECC will correct, so that only uncorrectable codewords fail
+the die.
+
+Fail words of 544 bits arrive from the tester's compare pipeline, one per
+cycle, and are accumulated in a bitmap of nine SRAM banks holding 512 burst
+locations. On a start the bitmap is read one location per cycle. Repaired
+bits are cleared, each location is reordered into four codewords of 136 bits
+(128 data bits and 8 check bits), and each codeword is counted and judged
+clean, correctable or uncorrectable. Verdicts leave on the east edge in fixed
+slots, and every location with an uncorrectable codeword is logged in a tenth
+SRAM for the host. A programmable March controller tests all ten SRAMs in
+parallel through their BIST ports.
+
+The block is one flat level, ``barbel_rfc``, in IHP SG13G2. It contains nine
+bitmap banks (eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and one
+``RM_IHPSG13_1P_512x32_c2_bm_bist``) and one log SRAM
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``). ``clk_core`` runs at 115 MHz
+(8.70 ns). The ports and registers are given in the interface document
+(doc/interface.rst). The lane count ``LANES`` is 4.
+
+2 Data organization
+===================
+
+2.1 Fail word and banks
+-----------------------
+
+A fail word has 544 bits in tester order. Bit ``16*dq + beat`` belongs to DQ
+``dq`` (0 to 33) and burst beat ``beat`` (0 to 15). Row byte ``j`` (0 to 67)
+is bits ``8j+7`` to ``8j`` and holds DQ ``j/2``, beats ``8*(j mod 2)`` to
+``8*(j mod 2)+7``. The word is sliced over the banks as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Macro
+     - Word bits
+     - DQs
+     - Row bytes
+   * - ``b`` = 0 to 7
+     - 512x64
+     - ``64b+63`` to ``64b``
+     - ``4b`` to ``4b+3``
+     - ``8b`` to ``8b+7``
+   * - 8
+     - 512x32
+     - 543 to 512
+     - 32, 33
+     - 64 to 67
+   * - log
+     - 512x64
+     - records
+     -
+     -
+
+All nine banks share one address, the burst location (0 to 511).
+
+2.2 Capture and clear
+---------------------
+
+Capture accumulates fails. An accepted word is written into every bank with
+the SRAM bit mask equal to the fail bits and every data input at 1, so fails
+from earlier passes stay set. A clear writes zeros with a full mask over all
+512 locations in 512 cycles.
+
+2.3 Region geometry and repair
+------------------------------
+
+The geometry register gives the number of column bits ``C`` (0 to 9). The low
+``C`` bits of a location are its column, and the remaining bits are its row.
+The repair mask has 32 row entries and 32 column entries. A row entry holds a
+valid bit and a row. A column entry holds a valid bit, a column and a DQ. A
+row hit clears all 544 bits of the location. A column hit clears the 16 bits
+of its DQ. The fields and match rules are given in the interface document,
+section 3.7.
+
+3 Gather
+========
+
+3.1 Codeword order
+------------------
+
+Output byte ``p = 17c + g`` is byte group ``g`` (0 to 16, where 16 is the
+check byte) of codeword ``c`` (0 to 3). Each output byte selects one of 16
+candidate row bytes with a 4-bit select, so the block holds 68 selects.
+Select 0 gives the identity order (output byte ``p`` is row byte ``p``).
+Within a codeword the byte order does not change a count, so a scramble only
+needs each codeword's 17 row bytes to reach its 17 output bytes. The 4-bit
+symbols are the nibbles of the codeword bytes, and the 8-bit symbols are the
+bytes.
+
+3.2 Supported scrambles
+-----------------------
+
+The supported scrambles are listed below. Each takes 16 data bytes per
+codeword from DQ 0 to 31 and one check byte from row bytes 64 to 67 (DQ 32
+and 33), and the check bytes may be assigned to the codewords in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Scramble
+     - Data bytes of codeword ``c``
+   * - Identity
+     - Row bytes ``17c`` to ``17c+16`` (select 0)
+   * - DQ-interleaved
+     - DQs with ``dq mod 4 = c``, both burst halves
+   * - DQ block
+     - DQs ``8c`` to ``8c+7``, both burst halves
+   * - Burst half
+     - DQs ``16(c/2)`` to ``16(c/2)+15``, beats ``8(c mod 2)`` to
+       ``8(c mod 2)+7``
+   * - Half-burst byte lane
+     - DQs ``8(c/2)`` to ``8(c/2)+7`` and ``16+8(c/2)`` to ``23+8(c/2)``,
+       beats ``8(c mod 2)`` to ``8(c mod 2)+7``
+   * - Half-burst byte lane, octet first
+     - DQs ``8(c mod 2)`` to ``8(c mod 2)+7`` and ``16+8(c mod 2)`` to
+       ``23+8(c mod 2)``, beats ``8(c/2)`` to ``8(c/2)+7``
+
+3.3 Candidate table
+-------------------
+
+The candidate table is derived from the scrambles as follows. Candidate 0 of
+output byte ``p`` is row byte ``p``. For the data groups (``g`` 0 to 15) the
+next candidates are the ``g``-th smallest data byte of codeword ``c`` under
+each scramble, so every scramble is reached by placing its data bytes in
+ascending order. For the check group (``g = 16``) they are row bytes 64 to
+67, so any check byte order is reached. The remaining candidates are filled
+from banks that the list does not yet touch, then spread over all banks, so
+that every output byte's 16 candidates span all nine banks. The table is
+generated by scripts/gen_candidates.py, which checks both properties, and is
+listed in the candidate table (doc/candidate_table.rst). The reference model
+of the testbench checks both properties again.
+
+4 Classification
+================
+
+4.1 Counting and verdicts
+-------------------------
+
+Each lane counts the fails of one codeword in the mode of the CLASSIFY
+register. The counts per mode are listed below. Every count saturates at 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Count
+   * - 0 (bits)
+     - Set bits among the 136 bits
+   * - 1 (4-bit symbols)
+     - Nibbles with at least one set bit, among 34
+   * - 2 and 3 (8-bit symbols)
+     - Bytes with at least one set bit, among 17
+
+A count of 0 is clean (00). A count from 1 to the limit (0 to 3) is
+correctable (01). A larger count is uncorrectable (10). With a limit of 0
+every fail is uncorrectable.
+
+4.2 Log
+-------
+
+The log receives one 64-bit record for every location with at least one
+uncorrectable codeword, holding the location, the four verdicts and the four
+counts. At most one record is written per cycle and 512 entries hold a whole
+region, so the log cannot overflow within one pass. A 10-bit record count (0
+to 512) is kept beside the 9-bit write address. After a classification that
+wrote records the log is held until the host releases it. A classification
+started while the log is held drives the verdict port as usual, writes no
+records and sets a sticky overrun bit. The write address and count restart
+at the first classification after a release. The record format and the
+ordering rules are given in the interface document, sections 3.10 and 5.4.
+
+5 Pipeline and latency
+======================
+
+5.1 Stages
+----------
+
+The stages are listed below against ``clk_core`` edges. ``T`` is the edge
+that takes the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Edge
+     - Stage
+     - Place
+   * - T
+     - Start taken, ``cap_ready`` and ``vd_ready`` fall
+     - center
+   * - T+1
+     - Last accepted capture word written
+     - banks
+   * - E0 = T+2
+     - First read request sampled by the nine banks, repair address
+       registered
+     - center
+   * - E1
+     - ``rd_q`` beside the DOUT pins, repair hits registered per bank
+     - channels
+   * - E2
+     - ``clr_q``, read data with repaired bits cleared
+     - channel mouths
+   * - E3
+     - ``lane_q``, gathered codewords
+     - center
+   * - E4
+     - ``count_q``, saturating counts
+     - center
+   * - E5
+     - ``vd_*`` port registers, log record formed
+     - east side of center
+   * - E6
+     - Log SRAM write
+     - log SRAM
+
+The latency from read request to the verdict port is 5 cycles, against a
+bound of 7. Reads are issued every cycle, so verdicts leave in 512
+consecutive cycles. A region takes 519 cycles from the start edge to the last
+verdict, inclusive. The specification bounds the slowest region at
+``2048 / LANES + 8`` cycles (520 with four lanes), so the latency may grow to
+6 but not to 7.
+
+5.2 Busy rule
+-------------
+
+The block is busy from the start edge until the last log write of the region
+(``T+519``), not only while reads are issued, because records of the last
+locations are still in flight. One busy signal guards configuration writes,
+starts, the log restart and the lane clock gate. The same signal covers a
+clear and a March program.
+
+5.3 Three-lane option
+---------------------
+
+With ``LANES = 3`` lane 0 classifies codeword 3 of each location in a second
+cycle, so a location takes two cycles and a region about 1,031. Three
+codewords every cycle would need every lane to hold the candidates of all
+four codewords, which is larger than the lane it saves. The option therefore
+misses the throughput bound of its lane count and is kept only for sizing.
+
+6 March controller
+==================
+
+The March controller follows the programmable RAM BIST of the reference
+document "Memory Built-In Self-Test" (sections "Programmable RAM BIST" and
+"Processor-Programmable BIST"). A test command there holds an address
+direction, the operations and a data background. Here a program holds up to
+8 March elements, each with an address direction and up to 4 read or write
+operations with a data polarity, over one data background chosen from solid,
+checkerboard, row stripe and column stripe. March C- fits in six elements.
+
+One controller drives all ten macros in parallel through their BIST ports.
+A collar per macro expands the background to its width, compares every read
+with the expected word and keeps a sticky fail flag and the first failing
+address and data. ``A_BIST_EN`` changes only with one idle cycle before and
+after it. A March program leaves the banks and the log SRAM with test data,
+so the bitmap is cleared after it and the log count is set to 0. The program
+format and results are given in the interface document, sections 3.8 and 3.9.
+
+7 Clocks, modes and resets
+==========================
+
+7.1 Clocks
+----------
+
+The two clocks are asynchronous. ``clk_core`` runs capture, classification,
+the register file and BIST. ``hclk`` runs the AHB-Lite slave. The timing
+modes are listed below with their clocks and case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``hclk``
+     - Held by case analysis
+   * - ``func``
+     - 8.70 ns
+     - 20.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 0
+   * - ``mbist``
+     - 8.70 ns
+     - 20.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
+   * - ``shift``
+     - 40.0 ns
+     - 40.0 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Setup uncertainty is 260 ps on ``clk_core`` and 600 ps on ``hclk``, hold
+uncertainty 50 ps on both, with 5% on-chip variation early and late.
+
+7.2 Clock domain crossing
+-------------------------
+
+The register file lives on ``clk_core``. The AHB slave holds each transfer
+and crosses it with a four-phase request and acknowledge through two-flop
+synchronizers, so its address and data are qualified crossings. The core
+copies the held address, direction and write data into its own registers when
+it takes a request, and uses only the copies until the access completes, so
+a new transfer loaded on the hclk side after an ``ahb_hresetn`` cannot change
+an access in progress. The core returns a busy level from the cycle it takes
+a request until its acknowledge has fallen again. The hclk side raises a
+request only when that level reads low, and its synchronizer resets to busy,
+so a late acknowledge of an access from before an ``ahb_hresetn`` is absorbed
+and never completes a new transfer. The core's request synchronizer resets to
+high, so a request raised before a core reset is never taken again after it.
+
+7.3 Resets
+----------
+
+``rst_core_n`` asserts asynchronously and releases through a reset
+synchronizer. ``ahb_hresetn`` is the hclk domain's reset directly, because
+the fabric releases it on an hclk edge and the master may start a transfer in
+the first cycle after. It is timed as an AHB input with recovery and removal.
+What each reset alone does is given in the interface document, section 4.
+
+7.4 Clock gating and scan
+-------------------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``rfc_clock_gate``, with the
+test enable driven by ``test_mode``. They gate the repair table, the select
+and BIST program registers (by write enable), the lane pipeline (by
+classification busy) and the collars (by BIST busy). Every flip-flop is
+scanned. There are 16 chains, 15 on ``clk_core`` and one on ``hclk``,
+stitched by location after global placement, and no chain ends on a
+synchronizer's first stage. In test mode the reset synchronizers are bypassed
+and all SRAM enables are held off.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a rectangle of about 3:2, long side horizontal, fixed at RTL
+freeze from a starting utilization of 56%. The macros take 1.43 mm2
+(nine at 784.48 by 191.34 um and one at 416.64 by 191.34 um). They stand in
+a west and an east column of five rows, with the lanes in a center region
+about 700 um wide between the columns. The width follows from two macro
+columns, the center and a 20 um halo on each side of each column:
+``2 * (784.48 + 40) + 700 = 2349`` um. The height follows from five macro
+rows (957 um), two channels of 190 um, one of 120 um and the margins, about
+1,570 um. The first estimate is therefore 2,350 by 1,570 um (3.69 mm2), and
+at 56% utilization it leaves about 0.64 mm2 for standard cells.
+
+8.2 Macro placement
+-------------------
+
+Rows face each other in pairs across horizontal channels, which hold each
+bank's read, clear, write and collar logic and carry its data to the center.
+The placement is listed below, rows counted from the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West column
+     - East column
+     - Orientation
+     - Pins face
+   * - 0
+     - bank 0
+     - bank 1
+     - MX
+     - channel A (north)
+   * - 1
+     - bank 2
+     - bank 3
+     - R0
+     - channel A (south)
+   * - 2
+     - bank 4
+     - bank 5
+     - MX
+     - channel B (north)
+   * - 3
+     - bank 6
+     - bank 7
+     - R0
+     - channel B (south)
+   * - 4
+     - bank 8 (beside the center)
+     - log
+     - R0
+     - channel C (south)
+
+Channels A and B are about 190 um tall and channel C about 120 um. The
+longest gather path runs from a bank's far end through its channel to the
+center (about 800 um) and then up to 1,000 um vertically. It is split by
+``clr_q`` at the channel mouth, so no signal has to cross a macro. Verdict
+registers sit at the east side of the center and reach the east edge through
+the channels. The AHB slave, register file, March controller and crossing
+sit at the north of the center.
+
+8.3 Pins
+--------
+
+Capture pins are grouped by bank and placed on the west edge beside the
+channel of that bank. Channel A faces banks 0 to 3 and so takes 256 capture
+pins in about 190 um. One layer holds only about 200 pins there, so the pins
+use Metal3 and Metal5, and Metal5 power straps stay off the west 50 um of
+each channel. Verdict pins are on the east edge, and the clock, reset,
+AHB-Lite and test pins on the north edge.
+
+9 Timing budgets
+================
+
+The main budgets are derived below at the slow corner (1.08 V, 125 C), where
+the usable period is 8.70 ns less 0.26 ns of uncertainty and 5% of
+on-chip variation, about 8.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - SRAM read (E0 to E1)
+     - The SRAM's clock-to-output is 6.48 ns, which leaves about 1.5 ns for
+       wire and setup. ``rd_q`` sits within about 100 um of the DOUT pins with
+       no logic between
+   * - SRAM inputs (hold)
+     - The SRAM input hold is about 1.0 ns. The SRAM clock pins are clocked
+       about 0.8 ns ahead of the register tree (useful skew), in place of
+       thousands of hold buffers. The same skew adds 0.8 ns to the read path
+   * - Capture input
+     - 3.5 ns of input delay leaves about 4.9 ns from the west pins to the
+       capture registers beside them
+   * - Verdict output
+     - 4.35 ns of output delay leaves about 4.1 ns from the verdict
+       registers to the east pins
+   * - Gather (E2 to E3)
+     - A 16:1 byte multiplexer (about 2 ns) and up to 1,000 um of buffered
+       wire (about 1 ns)
+   * - Count (E3 to E4)
+     - Symbol reduction and a saturating tree of counts to 4
+   * - AHB-Lite ports
+     - 9.0 ns of input and output delay in the 20.0 ns ``hclk`` period
+
+10 Power, fill and spare cells
+==============================
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 followpins, Metal5
+straps (crossing the macros' Metal4 supply pins, kept sparse over channels and
+off the west 50 um of each channel), TopMetal1 and TopMetal2. Each rail is
+fed at five taps on the block's top grid layer along the north and south
+edges, three on one edge and two on the other, interleaved with the other
+rail. Peak power is the larger of two bench workloads, March on all ten
+macros and full-rate capture followed by classification. The specification's
+limit of 2% static drop at 1.25 times peak power is checked as 1.6% at the
+peak workload's power (2% / 1.25). Decap is placed before detailed routing
+and filler after it, and metal and active fill are added to the GDS. Spare
+groups (two NAND2, two NOR2, two inverters, a MUX2, a buffer and two scan
+flip-flops, inputs tied) are placed so that every logic instance lies within
+200 um (Manhattan) of a group.
+
+11 Sign-off limits
+==================
+
+The specification's limits are kept in signoff/barbel_rfc.limits.toml. They
+set the clocks and uncertainties of section 7.1 and these port budgets for
+``func`` and ``mbist``: capture inputs 3.5 ns and ``cap_ready`` 4.35 ns,
+verdict outputs and ``vd_start`` 4.35 ns, AHB-Lite 9.0 ns. In ``shift``
+every port has 40% of the period. Input minimum delays are at most 0.1 ns
+and output minimum delays at most 0 ns, with ``sg13g2_buf_4`` as driver and
+20 fF as load. The cells ceiling is 64,000, twice the planned 32,000, which
+is an estimate that synthesis settings alone move by half. The drop limit is
+1.6%, the top signal layer Metal5, fill density is checked, and the slowest
+region may exceed ``2048 / LANES`` cycles by at most 8. The die area joins
+them at RTL freeze. The block has a single level, so flat timing across a
+hierarchy does not apply.
