@@ -1,0 +1,45 @@
+# ---------------------------------------------------------------------------
+# backend.mk    Clock tree, routing and finishing settings
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 holds on clock nets too. Buffers only, so
+# that every net of the tree carries the rising clock.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)cts_repair.tcl
+
+# SRAM clock pins ahead of the mean register arrival, in ns at slow
+export SRAM_CLOCK_LEAD = 0.8
+
+# ---------------------------------------------------------------------------
+# Repair after the tree
+# ---------------------------------------------------------------------------
+
+# Port budgets count from the tree's mean arrival, so the flow's own repair
+# is skipped and cts_repair.tcl reads the constraints again first.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC             = $(PROJECT_ROOT)/constraints/layout.sdc
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ---------------------------------------------------------------------------
+# Detailed route and fill
+# ---------------------------------------------------------------------------
+
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)decap.tcl
+
+# decap cells break M1.b after routing, so the gaps left then get plain fill
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,82 @@
+# ---------------------------------------------------------------------------
+# config.mk    Flow settings of barbel_rfc
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME     = barbel_rfc
+export DESIGN_NICKNAME = barbel_rfc
+export PLATFORM        = ihp-sg13g2
+
+FLOW_SCRIPTS  := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT  := $(abspath $(FLOW_SCRIPTS)..)
+SRAM_VIEWS     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LIBS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+export NUM_CORES = 8
+
+# ---------------------------------------------------------------------------
+# Netlist, constraints and views
+# ---------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/barbel_rfc.v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/layout.sdc
+
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+                         $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+export ADDITIONAL_GDS  = $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+                         $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# The platform bars the scan clock gate, which the RTL instantiates behind
+# rfc_clock_gate, so the list is given whole here.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Outline from the synthesized netlist, held at 3:2 with a 20 um margin for
+# the supply ring:
+#   cells                       522,633 um2 (31,938 cells, 5,745 flops)
+#   scan flops                  + 5,745 x 14.5 um2 = 83,389 um2
+#   SRAMs                       9 x 150,102 + 79,720 = 1,430,642 um2
+#   placed area                 2,036,663 um2
+#   core at 56%                 3,636,898 um2, taken as 2,345 x 1,546 um
+#   die                         2,385 x 1,590 um
+# The core width also holds two 784.48 um SRAM columns and 776 um between.
+export DIE_AREA  = 0 0 2385 1590
+export CORE_AREA = 20 20 2365 1570
+
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)tracks.tcl
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)scan_swap.tcl
+export MACRO_PLACE_HALO    = 20 10
+export PDN_TCL             = $(FLOW_SCRIPTS)pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)power_taps.tcl
+
+export MAX_ROUTING_LAYER = Metal5
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY                  = 0.55
+export GPL_TIMING_DRIVEN              = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL          = $(FLOW_SCRIPTS)read_registers.tcl
+export POST_RESIZE_TCL                = $(FLOW_SCRIPTS)spares.tcl
+export TNS_END_PERCENT                = 100
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ---------------------------------------------------------------------------
+
+# kept apart, so that a change there restarts the flow at the clock tree
+include $(FLOW_SCRIPTS)backend.mk
