@@ -240,7 +240,7 @@ is accepted only after ``ahb_hreadyout`` has been high.
 Registers are 32 bits wide. Bits not listed read 0 and are ignored on write.
 The register map is listed below. Access types are RW (read and write), RO
 (read only), WO (write only, reads 0), W1C (write 1 to clear) and W1S (write 1
-to issue a command).
+to issue a command, reads 0).
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +387,8 @@ ERROR and has no effect. A write of 0 is an OKAY no-op.
    * - 7
      - BIST_DONE
      - RO
-     - The last March program has finished; cleared by BIST_START
+     - The last March program has finished. Cleared by BIST_START and by a
+       core reset
    * - 8
      - BIST_FAIL
      - RO
@@ -484,7 +485,8 @@ short list of operations, and a data background is chosen once.
    * - BIST_CONFIG
      - 3:0
      - ``ELEMENTS``, 0 to 8. Values above 8 act as 8. With 0, BIST_START
-       finishes at once with no fail
+       finishes at once with no fail, and still counts as a March program
+       for the bitmap and the log (section 5.3)
    * - BIST_CONFIG
      - 5:4
      - ``BACKGROUND``: 0 solid, 1 checkerboard, 2 row stripe, 3 column stripe
@@ -605,7 +607,8 @@ The outcomes where requests meet are listed below.
    * - ``vd_start`` and a host START, CLEAR or BIST_START taken at the same
        edge
      - ``vd_start`` wins when ``vd_ready`` is high. The host command has no
-       effect and is answered with ERROR
+       effect and is answered with ERROR. A START refused so also sets
+       START_IGNORED
    * - Two starts (``vd_start`` in consecutive cycles, or port and host)
      - The first is accepted; each later one while busy is ignored and sets
        START_IGNORED
@@ -618,6 +621,8 @@ The outcomes where requests meet are listed below.
        then returns the record
    * - Host log read while a March program runs
      - ERROR
+   * - Host log read while a clear runs
+     - Answered normally, because a clear does not use the log SRAM
    * - BIST_START while the log is held
      - ERROR, no effect
    * - Any transfer to the core while the core is in reset
@@ -637,7 +642,8 @@ The outcomes where requests meet are listed below.
 -------------------
 
 The bitmap is valid after a completed clear. A core reset and a March program
-make it invalid, because both leave unknown data in the banks. Whenever the
+make it invalid, because both leave unknown data in the banks. BITMAP_VALID
+falls at the edge that takes BIST_START or the core reset. Whenever the
 bitmap is invalid and the owner is idle, the core starts a clear by itself,
 so the block always returns to capture after a reset or a March program
 without a host command. A March program also sets LOG_COUNT to 0, because it
