@@ -13,6 +13,7 @@ RTL_FILES ?= $(shell cat rtl/files.f)
 all: place check-floorplan
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -76,3 +77,32 @@ check-floorplan-selftest:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(addprefix $(FLOW_DIR)/,results reports logs objects)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+PLACED_DEF = $(RESULTS)/3_place.def
+
+.PHONY: ci signoff-function signoff-early candidate-table
+candidate-table:
+	python3 scripts/gen_candidates.py --check
+
+signoff-function:
+	signoff run signoff/barbel_rfc.toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/function -j 8
+
+signoff-early: place
+	signoff run signoff/barbel_rfc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j 8
+
+# Every step runs, and the summary line counts them.
+ci:
+	scripts/ci_steps.sh \
+	    "candidate-table=$(MAKE) --no-print-directory candidate-table" \
+	    "signoff-function=$(MAKE) --no-print-directory signoff-function" \
+	    "place=$(MAKE) --no-print-directory place" \
+	    "check-floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest" \
+	    "equivalence=$(MAKE) --no-print-directory equivalence" \
+	    "signoff-early=$(MAKE) --no-print-directory signoff-early" \
+	    "check-scan=$(MAKE) --no-print-directory check-scan SCAN_STAGE=place check-scan-selftest" \
+	    "check-reset-x=$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest"
