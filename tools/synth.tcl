@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # synth.tcl    Synthesis of barbel_rfc with gatesyn
 # ---------------------------------------------------------------------------
-# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
+# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..   (LANES from the environment, default 4)
 
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
@@ -28,7 +28,9 @@ set_thread_count 8
 # Design
 # ---------------------------------------------------------------------------
 
-read_rtl -top barbel_rfc {*}$rtl_files
+set lanes 4
+if {[info exists ::env(LANES)]} { set lanes $::env(LANES) }
+read_rtl -top barbel_rfc -parameter LANES=$lanes {*}$rtl_files
 
 # registers keep their names and polarity for the equivalence proof and
 # for the constraints, which name the BIST enable register

@@ -54,8 +54,8 @@ $(EQUIV_DIR)/in/ref.v: $(RTL_FILES)
 	    --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/ref.findings -o $@ $(RTL_FILES)
 
-.PHONY: eqcheck
-eqcheck: $(EQUIV_DIR)/in/ref.v $(RESULTS)/3_place_equiv.v
+.PHONY: equivalence
+equivalence: $(EQUIV_DIR)/in/ref.v $(RESULTS)/3_place_equiv.v
 	cp $(RESULTS)/3_place_equiv.v $(EQUIV_DIR)/in/net.v
 	printf '%s\n' \
 	    "input_paths:" \
