@@ -106,3 +106,15 @@ ci:
 	    "signoff-early=$(MAKE) --no-print-directory signoff-early" \
 	    "check-scan=$(MAKE) --no-print-directory check-scan SCAN_STAGE=place check-scan-selftest" \
 	    "check-reset-x=$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest"
+
+# ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+
+# The committed picture is this one, reduced to 800 pixels and 32 colours.
+PICTURE_DEF ?= $(RESULTS)/3_place.def
+doc/layout.png: $(PICTURE_DEF) scripts/layout_picture.tcl
+	mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(BUILD))/picture/layout.png \
+	    openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/picture/picture.log 2>&1
+	convert $(BUILD)/picture/layout.png -resize 800x -colors 32 $@

@@ -1,0 +1,77 @@
+.. ---------------------------------------------------------------------------
+.. index.rst    Run table of barbel_rfc
+.. ---------------------------------------------------------------------------
+
+Runs of barbel_rfc
+==================
+
+Every run that decided something is listed below, with its record. Setup
+figures are ``clk_core`` at the slow corner (1.08 V, 125 C) with 5% OCV and
+260 ps of uncertainty, hold figures at the fast corner. Before the clock tree
+clocks are ideal. Area is the standard-cell area without the SRAMs, after
+synthesis or at the stage reached (the SRAMs add 1,430,642 um2), and
+utilization counts cells and SRAMs over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 001
+     - 685c5dd
+     - synthesis
+     - +1.07 (estimate)
+     - 0
+     -
+     -
+     -
+     - 522,753
+     - 001_first_synthesis.rst
+   * - 002
+     - 685c5dd
+     - placement
+     - +0.368, then +0.600
+     - 0
+     - -0.24
+     -
+     -
+     - about 668,000 (57.9%)
+     - 002_first_placement.rst
+   * - 003
+     - eb2f279
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - 003_random_start.rst
+   * - 004
+     - ec6579c
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 004_mutants.rst
+   * - 005
+     - 217bd59
+     - placement (CI)
+     - +0.419
+     - 0
+     - -0.248
+     -
+     -
+     - 667,579 (57.9%)
+     - 005_ci_placement.rst
