@@ -49,5 +49,12 @@ Three control mutants still survive. Mutant 106 (``wr_valid_q`` of the
 capture unit never reset) cannot be seen at the ports, because the automatic
 clear after a core reset overwrites whatever a stray write leaves. Mutant
 108 (the AHB write data loaded in every wait cycle) needs write data that
-changes during a wait, which AHB-Lite forbids. Mutant 90 (an inverted
-direction copy in the bridge) was not analysed. Both bars are met.
+changes during a wait, which AHB-Lite forbids. Mutant 90 inverts the input of the
+bridge's direction copy (``access_write_q``), so the copy flips every cycle
+after the take. The register file reads it only at the execute edge, two
+edges after the take, where it has flipped back. An induction proof of three
+steps on the bridge (original against mutant, every output and the copy at
+execute) passed, and a mutant that inverts only at the take edge failed it,
+so mutant 90 cannot be seen at the ports. A second S5 case (a START in the
+first cycle after ``ahb_hresetn``) was added to the resets run on the way
+(commit after ec6579c). Both bars are met.
