@@ -7,9 +7,9 @@
 # ---------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 holds on clock nets too. Buffers only, so
-# that every net of the tree carries the rising clock.
+# that every net of the tree carries the rising clock. No buffer distance
+# is given: 100 um strung the root into 35 levels and 4.3 ns of latency.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)sram_clock_detach.tcl
@@ -40,6 +40,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # ---------------------------------------------------------------------------
 
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)decap.tcl
+
+# More than the rows can hold, so that decap takes every gap of five sites
+# or more and filler only the narrower ones. Decap draws far more Metal1 and
+# Activ than filler, which the kit's global density minimum (35%) needs.
+export DECAP_TARGET_PF = 5000
 
 # decap cells break M1.b after routing, so the gaps left then get plain fill
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

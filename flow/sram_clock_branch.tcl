@@ -1,0 +1,163 @@
+# ---------------------------------------------------------------------------
+# sram_clock_branch.tcl    Early clock branch for the SRAMs
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins by channel side
+# ---------------------------------------------------------------------------
+
+# The pins of the two SRAMs that face each other across a channel form one
+# group on each side of the center. Each group gets one leaf buffer midway
+# between its pins.
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set pins {}
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+}
+set groups {}
+foreach side {west east} {
+    set column [lmap pin $pins {
+        if {($side eq "west") != ([lindex $pin 0] < $middle)} continue
+        set pin
+    }]
+    set group {}
+    foreach pin [lsort -real -index 1 $column] {
+        if {[llength $group] && [lindex $pin 1] - [lindex $group 0 1] > 250.0} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $pin
+    }
+    if {[llength $group]} { lappend groups $group }
+}
+
+# ---------------------------------------------------------------------------
+# Root at the clock port
+# ---------------------------------------------------------------------------
+
+set port_net [[$block findBTerm clk_core] getNet]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$core yMax] / double($dbu) - 10.0}]
+
+proc place_buffer {block master name x y input output} {
+    set dbu  [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    return $inst
+}
+
+set repeater [$db findMaster sg13g2_buf_8]
+set root_net [odb::dbNet_create $block sram_clock_root]
+$root_net setSigType CLOCK
+# cells and nets share one name space in the netlist, so the cells carry a suffix
+set root [place_buffer $block [$db findMaster sg13g2_buf_16] sram_clock_root_buf $root_x $root_y $port_net $root_net]
+
+# ---------------------------------------------------------------------------
+# One chain a group
+# ---------------------------------------------------------------------------
+
+# A chain's buffers are spaced evenly along a path down the center and then
+# along the channel. Its buffer count sets its lead, in steps of one stage.
+proc build_chains {block repeater groups stages root_net root_x root_y} {
+    set chains {}
+    foreach group $groups count $stages {
+        set index [llength $chains]
+        set leaf_x [mean_of [lmap pin $group {lindex $pin 0}]]
+        set leaf_y [mean_of [lmap pin $group {lindex $pin 1}]]
+        set down   [expr {abs($root_y - $leaf_y)}]
+        set length [expr {$down + abs($root_x - $leaf_x)}]
+        set net $root_net
+        set cells {}
+        for {set stage 1} {$stage <= $count} {incr stage} {
+            set along [expr {$length * $stage / double($count)}]
+            if {$along <= $down} {
+                set x $root_x
+                set y [expr {$root_y + ($leaf_y < $root_y ? -$along : $along)}]
+            } else {
+                set x [expr {$root_x + ($leaf_x < $root_x ? -1 : 1) * ($along - $down)}]
+                set y $leaf_y
+            }
+            set output [odb::dbNet_create $block "sram_clock_${index}_$stage"]
+            $output setSigType CLOCK
+            lappend cells [place_buffer $block $repeater "sram_clock_${index}_${stage}_buf" $x $y $net $output]
+            set net $output
+        }
+        foreach pin $group { [lindex $pin 2] connect $net }
+        lappend chains $cells
+    }
+    return $chains
+}
+
+proc remove_chain {cells} {
+    foreach inst $cells {
+        set net [[$inst findITerm X] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} { $iterm disconnect }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+
+proc group_arrival {group scene} {
+    mean_of [lmap pin $group {
+        set iterm [lindex $pin 2]
+        clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] clk_core $scene
+    }]
+}
+
+# ---------------------------------------------------------------------------
+# Build, measure and set the stage counts
+# ---------------------------------------------------------------------------
+
+# The first count spaces the buffers of the longest chain 300 um apart. Each
+# chain then gains or loses whole stages until its lead is nearest the aim.
+set lead_target   $::env(SRAM_CLOCK_LEAD)
+set register_mean [mean_of [dict values [register_arrivals clk_core slow]]]
+set root_arrival  [clock_arrival [get_pins sram_clock_root_buf/X] clk_core slow]
+set longest 0.0
+foreach group $groups {
+    set x [mean_of [lmap pin $group {lindex $pin 0}]]
+    set y [mean_of [lmap pin $group {lindex $pin 1}]]
+    set longest [expr {max($longest, abs($root_y - $y) + abs($root_x - $x))}]
+}
+set stages [lrepeat [llength $groups] [expr {max(2, int(ceil($longest / 300.0)))}]]
+
+for {set round 0} {$round < 4} {incr round} {
+    set chains [build_chains $block $repeater $groups $stages $root_net $root_x $root_y]
+    estimate_parasitics -placement
+    set changes {}
+    foreach group $groups count $stages {
+        set arrival [group_arrival $group slow]
+        set lead    [expr {$register_mean - $arrival}]
+        set stage_delay [expr {($arrival - $root_arrival) / $count}]
+        puts [format "sram clocks: round %d, %d stages, registers %.3f ns, SRAMs %.3f ns, lead %.3f ns" \
+                  $round $count $register_mean $arrival $lead]
+        lappend changes [expr {round(($lead - $lead_target) / $stage_delay)}]
+    }
+    if {[lsort -unique $changes] eq "0" || $round == 3} break
+    foreach cells $chains { remove_chain $cells }
+    set stages [lmap count $stages change $changes { expr {max(1, $count + $change)} }]
+}
+
+# hand-built, so repairs must leave it as it is
+$root setDoNotTouch 1
+foreach cells $chains {
+    foreach inst $cells { $inst setDoNotTouch 1 }
+}
+global_connect
