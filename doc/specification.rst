@@ -362,6 +362,30 @@ rows (957 um), two channels of 190 um, one of 120 um and the margins, about
 1,570 um. The first estimate is therefore 2,350 by 1,570 um (3.69 mm2), and
 at 56% utilization it leaves about 0.64 mm2 for standard cells.
 
+The outline was fixed at RTL freeze from the synthesized netlist, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells after synthesis (31,938 cells)
+     - 522,633
+   * - Scan flip-flops (5,745 at 14.5 um2 more each)
+     - 83,389
+   * - SRAMs
+     - 1,430,642
+   * - Total
+     - 2,036,664
+   * - Core at 56%
+     - 3,636,900
+
+The core is 2,345 by 1,550 um (3,634,750 um2) and the die, with a 20 um
+margin for the supply ring, 2,385 by 1,590 um (3,792,150 um2), exactly 3:2
+with the long side horizontal. The core width also holds two 784.48 um
+SRAM columns with 776 um between them.
+
 8.2 Macro placement
 -------------------
 

@@ -6,7 +6,8 @@ include = "signoff/barbel_rfc.limits.toml"
 design  = "design.json"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/barbel_rfc/base"
+results   = "build/flow/results/ihp-sg13g2/barbel_rfc/base"
+power_run = "test=workload"
 
 [files]
 synth = "build/synth/barbel_rfc.v"
@@ -48,6 +49,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY, and a BUSY beat is answered like IDLE"
 
 # ---------------------------------------------------------------------------
 # Crossings
@@ -93,7 +103,7 @@ reason = "held from before the acknowledge rises until the request falls; the AH
 # south edges (flow/power_taps.tcl writes the same list).
 [power]
 mode        = "func"
-workload    = "test=workload"
+workload    = "$power_run"
 sources.VDD = [["TopMetal2", 122.55, 1582.70], ["TopMetal2", 1073.67, 1582.70], ["TopMetal2", 2024.79, 1582.70],
                ["TopMetal2", 598.11, 8.68], ["TopMetal2", 1549.23, 8.68]]
 sources.VSS = [["TopMetal2", 837.99, 1575.70], ["TopMetal2", 1783.51, 1575.70],
