@@ -195,13 +195,10 @@ ci:
 # Layout picture
 # ---------------------------------------------------------------------------
 
-# The committed picture is this one, reduced to 800 pixels and 32 colours.
-PICTURE_DEF ?= $(RESULTS)/3_place.def
-doc/layout.png: $(PICTURE_DEF) scripts/layout_picture.tcl
-	mkdir -p $(BUILD)/picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(abspath $(BUILD))/picture/layout.png \
-	    openroad -gui -exit scripts/layout_picture.tcl > $(BUILD)/picture/picture.log 2>&1
-	convert $(BUILD)/picture/layout.png -resize 800x -colors 32 $@
+# The committed picture is the routed overview, reduced to 800 pixels and
+# 64 colours.
+doc/layout.png: picture
+	convert $(BUILD)/barbel_rfc_layout.png -resize 800x -colors 64 $@
 
 # ---------------------------------------------------------------------------
 # Power of both peak workloads
@@ -224,3 +221,21 @@ power-workloads-selftest:
 	    march=tests/cases/power_report_without_leakage.json; then \
 	    echo "selftest: peak power accepted a report without its figures"; exit 1; fi
 	@echo "selftest: peak power rejects a report without its figures"
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# From a clean checkout: the layout to the filled GDS, the whole sign-off
+# run, then the project's own checks. Every step runs, and the summary line
+# counts them.
+.PHONY: signoff
+signoff: fill
+	scripts/ci_steps.sh \
+	    "signoff=signoff run signoff/barbel_rfc.toml --out $(BUILD)/signoff/barbel_rfc -j 8" \
+	    "check-floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest" \
+	    "check-scan=$(MAKE) --no-print-directory check-scan SCAN_STAGE=final check-scan-selftest" \
+	    "check-reset-x=$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest" \
+	    "check-bist-netlist=$(MAKE) --no-print-directory check-bist-netlist BIST_STAGE=final check-bist-netlist-selftest" \
+	    "power-workloads=$(MAKE) --no-print-directory power-workloads power-workloads-selftest" \
+	    "density=$(MAKE) --no-print-directory density"

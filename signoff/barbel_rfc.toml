@@ -7,7 +7,7 @@ design  = "design.json"
 
 [vars]
 results   = "build/flow/results/ihp-sg13g2/barbel_rfc/base"
-power_run = "test=workload"
+power_run = "test=march"
 
 [files]
 synth = "build/synth/barbel_rfc.v"
@@ -99,8 +99,11 @@ reason = "held from before the acknowledge rises until the request falls; the AH
 # Power
 # ---------------------------------------------------------------------------
 
-# The ten feed points are the chip's straps, five per rail on the north and
-# south edges (flow/power_taps.tcl writes the same list).
+# March on all ten SRAMs is the peak workload (61.2 mW against 22.1 mW for
+# full-rate capture and classification, make power-workloads), so the drop
+# is judged at its power. The ten feed points are the chip's straps, five
+# per rail on the north and south edges (flow/power_taps.tcl writes the same
+# list).
 [power]
 mode        = "func"
 workload    = "$power_run"
