@@ -163,14 +163,22 @@ def fill(name, layer, keep_out, spacing, tiles, aim, inside_srams):
     for index, width, height in tile_cells:
         layout.delete_cell(index)
 
+    # Free pieces that touched only at a corner, or across a neck that was
+    # cut as too narrow, are filled apart, so a few tiles end closer than
+    # the spacing. Both tiles of each such pair are dropped.
+    close = tiles_flat.space_check(um(spacing)).polygons()
+    dropped = tiles_flat.interacting(close)
+    tiles_flat -= dropped
+
     drawn = density(layer)
     offered = tiles_flat.area() / float(top.bbox().area())
     if drawn + offered > aim and offered > 0.0:
         tiles_flat = thin(tiles_flat, max(0.0, aim - drawn) / offered)
     added = tiles_flat.area() / float(top.bbox().area())
     top.shapes(target).insert(tiles_flat)
-    print("density fill: %-9s drawn %5.1f%%, fill %5.1f%%, total %5.1f%%, %4.0f s"
-          % (name, 100 * drawn, 100 * added, 100 * (drawn + added), time.time() - start), flush=True)
+    print("density fill: %-9s drawn %5.1f%%, fill %5.1f%%, total %5.1f%%, %d tiles dropped, %4.0f s"
+          % (name, 100 * drawn, 100 * added, 100 * (drawn + added), dropped.count(),
+             time.time() - start), flush=True)
 
 
 for entry in LAYERS:

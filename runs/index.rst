@@ -75,3 +75,43 @@ utilization counts cells and SRAMs over the core.
      -
      - 667,579 (57.9%)
      - 005_ci_placement.rst
+   * - 006
+     - 9c8b0d0
+     - filled GDS
+     - +1.402 (routed), +1.475 (sign-off)
+     - 0
+     - +0.007 (routed), +0.028 (sign-off)
+     - 0 on real tracks
+     - 0 (router)
+     - 690,381 (59%)
+     - 006_clock_tree_to_gds.rst
+   * - 007
+     - 070c004
+     - density check
+     - +1.40
+     - 0
+     -
+     - 0 on real tracks
+     - 0 (router)
+     -
+     - 007_metal2_window.rst
+   * - 008
+     - 070c004
+     - whole sign-off
+     - +1.475
+     - 0
+     - +0.028
+     -
+     - 15 markers on fill (DRC deck)
+     - 690,381 (58.5%)
+     - 008_full_signoff.rst
+   * - 009
+     - 070c004
+     - power and drop
+     -
+     -
+     -
+     -
+     -
+     -
+     - 009_peak_power.rst

@@ -11,45 +11,61 @@ uncorrectable locations are logged in a tenth SRAM for the host, which
 reaches the block over AHB-Lite. A programmable March controller tests all
 ten SRAMs through their BIST ports.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed block (run 005): ten SRAMs in two facing
+The picture shows the routed block (run 008): ten SRAMs in two facing
 columns of five rows, the lanes in the center, and each bank's read logic in
 the channels between facing rows.
 
 ## Status
 
-The figures below come from commit `217bd59` (run 005), unless a row names
-another run. The block is **not signed
-off**: the full sign-off run has not yet given SIGNOFF PASS.
+The block is **not signed off**. The whole sign-off run on the filled GDS
+(run 008, commit `070c004`) passed every check but DRC, whose markers all lie on fill: one Metal2
+density window and 14 filler spacing markers. They stand in
+`signoff/pending`. The RTL is frozen at commit
+`eb2f279` (section "RTL freeze" below). Figures name the run that gave them
+(`runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Planned size | about 32,000 cells (ceiling 64,000) | 31,934 cells, `LANES = 4` | 005 |
-| `clk_core` setup, slow corner, 5% OCV, 260 ps | WNS >= 0 at sign-off, >= -0.435 ns placed | +0.419 ns placed | 005 |
-| `clk_core` hold, fast corner, 50 ps | >= 0 | -0.248 ns placed, before the clock tree | 005 |
-| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 005 |
-| Region cycles | at most 2048 / LANES + 8 = 520 | 519 (`FIGURE region_cycles`) | 005 |
+| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.475 ns, TNS 0 | 008 |
+| Hold, every mode and corner, 50 ps | >= 0 | +0.028 ns | 008 |
+| Placed timing (trial netlist) | WNS >= -0.435 ns | +0.419 ns, TNS 0 | 005 |
+| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 008 |
+| Region cycles | at most 2048 / LANES + 8 = 520 | 519 (`FIGURE region_cycles`) | 008 |
 | Starting utilization | 56% | 56.2% after synthesis and scan, 57.9% placed | 005 |
-| Outline | 3:2, long side horizontal | 2,385 x 1,590 um (3.79 mm2) | 005 |
-| Spare cells | every logic instance within 200 um of a group | 75 groups, all 38,569 cells within 200 um | 005 |
-| Scan | 16 chains, every flop | 16 chains hold 5,748 of 5,748 flops, shift simulation passes | 005 |
-| Testbench | every run passes | 12 of 12 runs, BENCH PASS | 005 |
-| Coverage | 90% of lines and branches | passed | 005 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 004, 005 |
-| Static IR drop | 1.6% at peak workload | not yet measured | |
-| DRC, LVS, antenna on the filled GDS | clean | not yet run | |
+| Outline | 3:2, long side horizontal | 2,385 x 1,590 um (3.792 mm2) | 005 |
+| Static IR drop | 1.6% at the peak workload's power | 0.556% (VDD), 0.538% (VSS) at 61.2 mW | 009 |
+| Peak power | larger of two workloads | March 61.2 mW, capture and classification 22.1 mW | 009 |
+| Spare cells | every logic instance within 200 um of a group | 75 groups, every cell within 200 um | 006 |
+| Scan | 16 chains, every flop | 16 chains hold 5,748 of 5,748 flops, shift simulation passes on the routed netlist | 008 |
+| Testbench | every run passes | 12 of 12 runs on RTL and on both netlists | 008 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | 008 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 008 |
+| DRC, LVS, antenna on the filled GDS | clean | LVS and antenna clean; DRC markers only on fill: `M2Fil.h` (19.87% against 25% in one window) and 14 filler spacing markers | 008 |
 
 What is closed: the specification, the interface document and the review
 table; the reference model, the RTL of every unit and the testbench, with
-coverage and mutants passing; constraints by mode, which pass the early
-sign-off on the placed design; the flow from synthesis to a checked
-placement, whose placed netlist is proved equal to the RTL; the own scan,
-four-state reset and netlist March checks.
+coverage and mutants passing; constraints by mode; the flow from synthesis
+through scan, clock trees, routing and fill to a GDS; timing, electrical
+rules, clocks, crossings, equivalence, gate-level simulation, power, IR drop,
+LVS and antenna in the sign-off run; the own scan, four-state reset, netlist
+March, floorplan and peak-power checks.
 
-What is open: the clock tree, routing, fill and the full sign-off run in all
-three modes; IR drop and power of both peak workloads; RTL freeze and the die
-area limit. Each miss of a full run will stand in `signoff/pending`.
+What is open: the Metal2 density window over the lanes (`signoff/pending`,
+`runs/007_metal2_window.rst`), which needs Metal2 in the center that the
+plan's grid does not have, and the filler spacing markers of the fill
+script (`runs/008_full_signoff.rst`). The block has a single level, so flat timing
+across a hierarchy does not apply.
+
+### RTL freeze
+
+The RTL is frozen at commit `eb2f279`, with 31,934 cells after synthesis
+(run 005). The outline fixed from it at a starting utilization of 56% is a
+die of 2,385 by 1,590 um (3,792,150 um2, exactly 3:2, long side horizontal)
+around a core of 2,345 by 1,550 um (doc/specification.rst, section 8.1).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Use
 
@@ -58,6 +74,9 @@ area limit. Each miss of a full run will stand in `signoff/pending`.
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
 | `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, the flow through placement with its checks, the floorplan check, equivalence of the placed netlist, the early sign-off, and the scan and reset checks |
 | `make place` | Synthesis, scan, floorplan, power grid and placement (about a minute) |
+| `make fill` | Clock trees, routing, finishing and the filled GDS (about 25 minutes) |
+| `make signoff` | The filled GDS, the whole sign-off run and every own check |
+| `make power-workloads` | Power of both peak workloads, naming the peak |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-scan`, `make check-reset-x`, `make check-bist-netlist` | The project's own netlist and reset simulations |
 
