@@ -20,11 +20,10 @@ the channels between facing rows.
 ## Status
 
 The block is **not signed off**. The whole sign-off run on the filled GDS
-(run 008, commit `070c004`) passed every check but DRC, whose markers all lie on fill: one Metal2
-density window and 14 filler spacing markers. They stand in
-`signoff/pending`. The RTL is frozen at commit
-`eb2f279` (section "RTL freeze" below). Figures name the run that gave them
-(`runs/index.rst`).
+(run 008, commit `070c004`) passed every check but DRC, whose markers all
+lie on fill: one Metal2 density window and 14 filler spacing markers. They
+stand in `signoff/pending`. The RTL is frozen at commit `eb2f279` (section
+"RTL freeze" below). Figures name the run that gave them (`runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,9 +54,11 @@ March, floorplan and peak-power checks.
 
 What is open: the Metal2 density window over the lanes (`signoff/pending`,
 `runs/007_metal2_window.rst`), which needs Metal2 in the center that the
-plan's grid does not have, and the filler spacing markers of the fill
-script (`runs/008_full_signoff.rst`). The block has a single level, so flat timing
-across a hierarchy does not apply.
+plan's grid does not have, and the filler spacing markers
+(`runs/008_full_signoff.rst`). The fill script now drops the close tiles
+(commit `a5d8ada`), and a space check found none left in a rebuilt fill,
+but no whole sign-off run has read that fill yet. The block has a single
+level, so flat timing across a hierarchy does not apply.
 
 ### RTL freeze
 
