@@ -9,7 +9,7 @@ barbel_rfc,exceptions,14
 barbel_rfc,hold_slack_ns,0.028214
 barbel_rfc,max_delays_ns,48.7
 barbel_rfc,period_ns,8.7
-barbel_rfc,power_mw,22.0653
+barbel_rfc,power_mw,61.2216
 barbel_rfc,region_overhead_cycles,7
 barbel_rfc,setup_slack_ns,1.47534
 barbel_rfc,synth_cells,31924
