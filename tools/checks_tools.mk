@@ -3,7 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # $(call simulate,TOP,MODELS,SOURCES,PLUSARGS) compiles and runs in four
-# states. MODELS are cell and macro libraries, whose modules are never tops.
+# states. TOP is a module or a configuration. MODELS are cell and macro
+# libraries, whose modules are never tops.
 SIMULATOR = env TMPDIR=/tmp poppy sim --threads 3 --timescale 1ns/1ps
 
 simulate         = $(SIMULATOR) --top $(1) $(addprefix +define+,$(SIM_DEFINES)) \

@@ -10,12 +10,16 @@ EQUIVALENCE := eqcheck
 # Synthesis
 # ---------------------------------------------------------------------------
 
-# the list itself is a source, so a file added or dropped means a new run
+# The stamp holds the checksums of the sources and of the file list, so a
+# file added, dropped or changed means a new run, and a new checkout not.
 $(SYNTH_DIR)/rtl_files.txt: FORCE
 	mkdir -p $(SYNTH_DIR)
 	echo $(RTL_FILES) | cmp -s - $@ || echo $(RTL_FILES) > $@
 
-$(SYNTH_DIR)/barbel_rfc.v: $(SYNTH_DIR)/rtl_files.txt $(RTL_FILES) tools/synth.tcl constraints/layout.sdc constraints/barbel_rfc.sdc
+$(SYNTH_DIR)/inputs.stamp: $(SYNTH_DIR)/rtl_files.txt FORCE
+	$(call stamp,$@,$(SYNTH_DIR)/rtl_files.txt $(RTL_FILES) tools/synth.tcl constraints/layout.sdc constraints/barbel_rfc.sdc,)
+
+$(SYNTH_DIR)/barbel_rfc.v: $(SYNTH_DIR)/inputs.stamp
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	# abc needs a short TMPDIR
@@ -48,7 +52,7 @@ CELL_LIB  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
 SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-$(EQUIV_DIR)/in/ref.v: $(RTL_FILES)
+$(EQUIV_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.stamp
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTHESIS) ref --top barbel_rfc $(addprefix --lib ,$(CELL_LIB) $(SRAM_LIBS)) \
 	    --remove-port scan_out \
