@@ -10,7 +10,7 @@ RESULTS   := $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/base
 RTL_FILES ?= $(shell cat rtl/files.f)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-selftest clean
-.PHONY: cts clock-report grt route finish timing-report fill density picture layout
+.PHONY: cts clock-report grt route eco finish timing-report fill density picture layout
 all: place check-floorplan
 
 include tools/tools.mk
@@ -26,32 +26,35 @@ synth: $(SYNTH_DIR)/barbel_rfc.v
 # Floorplan and placement
 # ---------------------------------------------------------------------------
 
-# A new netlist restarts the flow at its first database. A changed hook
-# restarts it at the stage that runs the hook.
+# Stamps hold the checksums of a stage's inputs. A stamp is written again,
+# and the first database of its stage removed, only when the content of an
+# input changes, so that a new checkout of an unchanged design restarts
+# nowhere. $(call stamp,FILE,INPUTS,DATABASES)
+stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | cmp -s - $(1) || \
+        { rm -f $(3); sha256sum $(2) > $(1); echo "stamp: $(notdir $(1)) renewed"; }
+
+# the netlist and constraints are copied only when their content changes
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/barbel_rfc.v
 	mkdir -p $(RESULTS)
-	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
+	cmp -s $< $@ || { cp $< $@; rm -f $(RESULTS)/1_synth.odb; }
+	touch $@
 
-$(RESULTS)/1_2_yosys.sdc: constraints/layout.sdc constraints/barbel_rfc.sdc
+$(RESULTS)/1_2_yosys.sdc: $(RESULTS)/constraints.stamp
 	mkdir -p $(RESULTS)
 	echo "source $(abspath constraints/layout.sdc)" > $@
 	rm -f $(RESULTS)/1_synth.odb
 
-$(RESULTS)/floorplan.stamp: flow/config.mk flow/tracks.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/2_1_floorplan.odb
-	touch $@
+$(RESULTS)/constraints.stamp: FORCE
+	$(call stamp,$@,constraints/layout.sdc constraints/barbel_rfc.sdc,)
 
-$(RESULTS)/power.stamp: flow/power_taps.tcl
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/2_4_floorplan_pdn.odb
-	touch $@
+$(RESULTS)/floorplan.stamp: FORCE
+	$(call stamp,$@,flow/config.mk flow/tracks.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl,$(RESULTS)/2_1_floorplan.odb)
 
-$(RESULTS)/place.stamp: flow/config.mk flow/scan_stitch.tcl flow/read_registers.tcl flow/spares.tcl
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
-	touch $@
+$(RESULTS)/power.stamp: FORCE
+	$(call stamp,$@,flow/pdn.tcl flow/power_taps.tcl,$(RESULTS)/2_4_floorplan_pdn.odb)
+
+$(RESULTS)/place.stamp: FORCE
+	$(call stamp,$@,flow/config.mk flow/scan_stitch.tcl flow/read_registers.tcl flow/reset_tree.tcl flow/spares.tcl,$(RESULTS)/3_1_place_gp_skip_io.odb)
 
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/floorplan.stamp $(RESULTS)/power.stamp
 	$(FLOW) floorplan
@@ -67,23 +70,18 @@ $(RESULTS)/3_place.def $(RESULTS)/3_place_equiv.v: place
 # Clock tree, routing and finishing
 # ---------------------------------------------------------------------------
 
-# Each stamp removes the first database of the stage that its files feed,
-# so that the flow starts again there.
-$(RESULTS)/cts.stamp: flow/backend.mk flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl \
-                      flow/clock_arrival.tcl flow/cts_repair.tcl constraints/layout.sdc constraints/barbel_rfc.sdc
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/4_1_cts.odb
-	touch $@
+$(RESULTS)/cts.stamp: FORCE
+	$(call stamp,$@,flow/backend.mk flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl \
+	    flow/clock_arrival.tcl flow/cts_repair.tcl constraints/layout.sdc constraints/barbel_rfc.sdc,$(RESULTS)/4_1_cts.odb)
 
-$(RESULTS)/grt.stamp: flow/global_route.tcl
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/5_1_grt.odb
-	touch $@
+$(RESULTS)/grt.stamp: FORCE
+	$(call stamp,$@,flow/global_route.tcl,$(RESULTS)/5_1_grt.odb)
 
-$(RESULTS)/detail.stamp: flow/decap.tcl
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/5_2_route.odb
-	touch $@
+$(RESULTS)/detail.stamp: FORCE
+	$(call stamp,$@,flow/decap.tcl,$(RESULTS)/5_2_route.odb)
+
+$(RESULTS)/eco.stamp: FORCE
+	$(call stamp,$@,flow/eco.tcl flow/backend.mk,$(RESULTS)/5_4_eco.odb)
 
 cts: place $(RESULTS)/cts.stamp
 	$(FLOW) cts
@@ -98,8 +96,19 @@ grt: cts $(RESULTS)/grt.stamp
 route: grt $(RESULTS)/detail.stamp
 	$(FLOW) route
 
+# The routed database is mended by script, never by routing again with
+# other settings. The stage reads the router's own result and hands its
+# database to the finishing stage as 5_route.odb.
+eco: route $(RESULTS)/eco.stamp
+	test -f $(RESULTS)/5_4_eco.odb -a $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_3_fillcell.odb || \
+	    $(FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	        LAYOUT_SDC=$(abspath constraints/layout.sdc)
+	test -f $(RESULTS)/5_4_eco.odb
+	grep "^eco:" $(REPORTS)/5_4_eco.txt
+	cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
 # final report, DEF, netlist and the merged GDS
-finish: route
+finish: eco
 	$(FLOW) finish
 
 # timing of each saved stage, the routed one on its extracted parasitics
@@ -124,7 +133,10 @@ FILLED_GDS  := $(RESULTS)/6_final_filled.gds
 
 # DRC, LVS and antenna read this GDS, with the fill in the top cell. The
 # flow merges its GDS again on every call, so the fill follows the DEF.
-$(FILLED_GDS): $(RESULTS)/6_final.def flow/density_fill.py
+$(RESULTS)/fill.stamp: FORCE
+	$(call stamp,$@,flow/density_fill.py,$(FILLED_GDS))
+
+$(FILLED_GDS): $(RESULTS)/6_final.def $(RESULTS)/fill.stamp
 	klayout -b -r flow/density_fill.py -rd input=$(RESULTS)/6_final.gds -rd output=$@ \
 	    > $(LOGS)/6_2_density_fill.log 2>&1 \
 	    || (tail -20 $(LOGS)/6_2_density_fill.log; exit 1)
@@ -184,6 +196,7 @@ ci:
 	scripts/ci_steps.sh \
 	    "candidate-table=$(MAKE) --no-print-directory candidate-table" \
 	    "signoff-function=$(MAKE) --no-print-directory signoff-function" \
+	    "bench-lanes3=$(MAKE) --no-print-directory bench-lanes3" \
 	    "place=$(MAKE) --no-print-directory place" \
 	    "check-floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest" \
 	    "equivalence=$(MAKE) --no-print-directory equivalence" \
@@ -204,13 +217,14 @@ doc/layout.png: picture
 # Power of both peak workloads
 # ---------------------------------------------------------------------------
 
-# The sign-off power check runs once on each workload: full-rate capture
-# followed by classification, and March on all ten SRAMs.
+# The sign-off power and drop checks run once on each workload: full-rate
+# capture followed by classification, and March on all ten SRAMs. The
+# script then reads both reports, and fails where either check did.
 .PHONY: power-workloads power-workloads-selftest
 power-workloads:
-	signoff run signoff/barbel_rfc.toml --only power -D power_run=test=workload \
+	signoff run signoff/barbel_rfc.toml --only power,ir -D power_run=test=workload \
 	    --out $(BUILD)/signoff/power_capture -j 8 || true
-	signoff run signoff/barbel_rfc.toml --only power -D power_run=test=march \
+	signoff run signoff/barbel_rfc.toml --only power,ir -D power_run=test=march \
 	    --out $(BUILD)/signoff/power_march -j 8 || true
 	python3 scripts/peak_power.py capture=$(BUILD)/signoff/power_capture/report.json \
 	    march=$(BUILD)/signoff/power_march/report.json
@@ -227,15 +241,142 @@ power-workloads-selftest:
 # ---------------------------------------------------------------------------
 
 # From a clean checkout: the layout to the filled GDS, the whole sign-off
-# run, then the project's own checks. Every step runs, and the summary line
-# counts them.
+# run, then the project's own checks, the reports of the run record and the
+# hand-off views. Every step runs, and the summary line counts them. The
+# run renews runs/signoff.csv; with RELEASE=1 it runs the release bars
+# instead, which compare the run with the committed file.
+SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
+
 .PHONY: signoff
 signoff: fill
 	scripts/ci_steps.sh \
-	    "signoff=signoff run signoff/barbel_rfc.toml --out $(BUILD)/signoff/barbel_rfc -j 8" \
+	    "signoff=signoff run signoff/barbel_rfc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/barbel_rfc -j 8" \
 	    "check-floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest" \
 	    "check-scan=$(MAKE) --no-print-directory check-scan SCAN_STAGE=final check-scan-selftest" \
 	    "check-reset-x=$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest" \
 	    "check-bist-netlist=$(MAKE) --no-print-directory check-bist-netlist BIST_STAGE=final check-bist-netlist-selftest" \
 	    "power-workloads=$(MAKE) --no-print-directory power-workloads power-workloads-selftest" \
-	    "density=$(MAKE) --no-print-directory density"
+	    "density=$(MAKE) --no-print-directory density" \
+	    "reports=$(MAKE) --no-print-directory timing-report clock-report picture" \
+	    "spare-map=$(MAKE) --no-print-directory spare-map spare-map-selftest" \
+	    "views=$(MAKE) --no-print-directory views views-readback"
+
+# ---------------------------------------------------------------------------
+# Spare-cell map
+# ---------------------------------------------------------------------------
+
+# The map is read from the final database where it lies, which this target
+# never rebuilds. A missing group, cell or tie-off fails it and leaves no
+# map behind.
+SPARE_DB  = $(RESULTS)/6_final.odb
+SPARE_MAP = $(abspath $(BUILD))/spare_map.csv
+
+.PHONY: spare-map spare-map-selftest
+spare-map:
+	rm -f $(SPARE_MAP)
+	test -f $(SPARE_DB) || { echo "spare-map: $(SPARE_DB) not found"; exit 1; }
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/spare_map.tcl) RUN_LOG_NAME_STEM=6_6_spare_map \
+	    SPARE_DB=$(SPARE_DB) SPARE_MAP=$(SPARE_MAP)
+
+# the map must refuse a spare NOR2 input cut from its tie
+spare-map-selftest:
+	test -f $(SPARE_DB) || { echo "spare-map: $(SPARE_DB) not found"; exit 1; }
+	$(FLOW) run RUN_SCRIPT=$(abspath tests/cases/floating_spare_input.tcl) RUN_LOG_NAME_STEM=6_7_spare_map_selftest \
+	    SPARE_DB=$(SPARE_DB) SPARE_MAP=$(abspath $(BUILD))/spare_map_selftest.csv \
+	    SPARE_SCRIPT=$(abspath flow/spare_map.tcl)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# The views are built from the final results where they lie, which these
+# targets never rebuild. A missing result stops them.
+VIEWS        = $(abspath $(BUILD))/views
+VIEW_MODES   = func mbist shift
+VIEW_CORNERS = slow fast
+VIEW_INPUTS  = $(addprefix $(RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) $(FILLED_GDS)
+VIEW_FLOW    = $(FLOW) run VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS)
+
+.PHONY: views views-readback
+views:
+	@for file in $(VIEW_INPUTS); do \
+	    test -f $$file || { echo "views: $$file not found"; exit 1; }; done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(FILLED_GDS) $(VIEWS)/barbel_rfc.gds
+	$(VIEW_FLOW) RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=7_1_views
+	for mode in $(VIEW_MODES); do \
+	    $(VIEW_FLOW) RUN_SCRIPT=$(abspath flow/write_constraints.tcl) RUN_LOG_NAME_STEM=7_2_views_$$mode \
+	        VIEWS_MODE=$$mode VIEWS_SDC=$(abspath constraints)/$$mode.sdc || exit 1; \
+	done
+	# one corner a session, so that no model mixes them
+	for corner in $(VIEW_CORNERS); do \
+	    $(VIEW_FLOW) RUN_SCRIPT=$(abspath flow/write_liberty.tcl) RUN_LOG_NAME_STEM=7_3_views_$$corner \
+	        CORNERS=$$corner || exit 1; \
+	done
+	ls -l $(VIEWS)
+
+# Each view is read once by the tool that the top uses for it: the timer for
+# Liberty, SPEF and constraints, the floorplanner for the abstract and
+# KLayout for the GDS. Every session keeps its own log, and only an exit of 0
+# with its PASS line passes.
+READBACK          = $(abspath $(BUILD))/views_readback
+READBACK_THREADS  = $(or $(NUM_CORES),4)
+FINAL_TIMING      = $(REPORTS)/6_final_timing.txt
+VIEW_KIT          = $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEW_SRAM_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+VIEW_SRAMS        = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+VIEW_SRAM_LEFS    = $(foreach sram,$(VIEW_SRAMS),$(VIEW_SRAM_KIT)/lef/$(sram).lef)
+VIEW_LIBS_slow    = $(VIEW_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(foreach sram,$(VIEW_SRAMS),$(VIEW_SRAM_KIT)/lib/$(sram)_slow_1p08V_125C.lib)
+VIEW_LIBS_fast    = $(VIEW_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(foreach sram,$(VIEW_SRAMS),$(VIEW_SRAM_KIT)/lib/$(sram)_fast_1p32V_m55C.lib)
+VIEW_FILES        = barbel_rfc.gds barbel_rfc.v barbel_rfc_pg.v barbel_rfc.lef \
+                    $(foreach corner,$(VIEW_CORNERS),barbel_rfc_$(corner).spef barbel_rfc_$(corner).lib) \
+                    $(foreach mode,$(VIEW_MODES),barbel_rfc_$(mode).sdc)
+READBACK_STEPS    = $(addprefix timing-,$(VIEW_CORNERS)) $(addprefix constraints-,$(VIEW_MODES)) abstract gds
+READBACK_LOGS     = $(addprefix timing_,$(VIEW_CORNERS)) \
+                    $(foreach mode,$(VIEW_MODES),constraints_$(mode)_original constraints_$(mode)) abstract gds
+
+READBACK_ENV      = VIEWS_DIR=$(VIEWS) READBACK_DIR=$(READBACK) FINAL_DEF=$(RESULTS)/6_final.def \
+                    FINAL_SPEF=$(RESULTS)/6_final.spef FINAL_TIMING=$(FINAL_TIMING) \
+                    READBACK_TECH_LEF=$(VIEW_KIT)/lef/sg13g2_tech.lef \
+                    READBACK_LEFS="$(VIEW_KIT)/lef/sg13g2_tech.lef $(VIEW_KIT)/lef/sg13g2_stdcell.lef $(VIEW_SRAM_LEFS)" \
+                    READBACK_LIBS_SLOW="$(strip $(VIEW_LIBS_slow))" READBACK_LIBS_FAST="$(strip $(VIEW_LIBS_fast))"
+READBACK_OPENROAD = openroad -no_splash -exit -threads $(READBACK_THREADS) $(abspath scripts/views_readback.tcl)
+
+# $(call readback,LOG,COMMAND)
+readback = echo "views-readback: $(1), log in $(READBACK)/$(1).log"; \
+           { $(READBACK_ENV) $(2) > $(READBACK)/$(1).log 2>&1; status=$$?; \
+             grep -E '^(readback|READBACK|Error)' $(READBACK)/$(1).log; \
+             [ $$status -eq 0 ] && grep -q '^READBACK .* PASS$$' $(READBACK)/$(1).log; }
+
+.PHONY: views-readback-inputs $(addprefix views-readback-,$(READBACK_STEPS))
+views-readback-inputs:
+	@for file in $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(FINAL_TIMING); do \
+	    test -f $$file || { echo "views-readback: $$file not found"; exit 1; }; done
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)
+
+$(addprefix views-readback-timing-,$(VIEW_CORNERS)): views-readback-timing-%: views-readback-inputs
+	@$(call readback,timing_$*,READBACK_STEP=timing READBACK_CORNER=$* READBACK_LIBS="$(strip $(VIEW_LIBS_$*))" \
+	    sta -no_splash -exit $(abspath scripts/views_readback.tcl))
+
+# the original constraints first, whose figures the flattened ones must give
+$(addprefix views-readback-constraints-,$(VIEW_MODES)): views-readback-constraints-%: views-readback-inputs
+	@$(call readback,constraints_$*_original,READBACK_STEP=constraints READBACK_MODE=$* READBACK_SOURCE=original \
+	    READBACK_SDC=$(abspath constraints)/$*.sdc $(READBACK_OPENROAD))
+	@$(call readback,constraints_$*,READBACK_STEP=constraints READBACK_MODE=$* READBACK_SOURCE=view $(READBACK_OPENROAD))
+
+views-readback-abstract: views-readback-inputs
+	@$(call readback,abstract,READBACK_STEP=abstract $(READBACK_OPENROAD))
+
+views-readback-gds: views-readback-inputs
+	@$(call readback,gds,klayout -b -r $(abspath scripts/views_readback.py) -rd gds=$(VIEWS)/barbel_rfc.gds \
+	    -rd final_def=$(RESULTS)/6_final.def -rd lefs="$(VIEW_SRAM_LEFS)")
+
+views-readback: $(addprefix views-readback-,$(READBACK_STEPS))
+	for log in $(READBACK_LOGS); do \
+	    echo "--- $$log"; grep -E '^(readback|READBACK)' $(READBACK)/$$log.log; done > $(READBACK)/readback.log
+	@echo "views-readback: $$(grep -c '^READBACK .* PASS$$' $(READBACK)/readback.log) sessions passed," \
+	    "log in $(READBACK)/readback.log"

@@ -10,7 +10,9 @@ Barbel-RFC design review
 ==========
 
 The plan was reviewed against the requirements by reading only, before any
-design work, and a second reading later added the S rows. Each finding is
+design work, and a second reading later added the S rows. The G rows come
+from a review of the power grid and fill section after the grid and the fill
+were changed. Each finding is
 listed below with its failing case, its severity, the fix now in the
 specification and the testbench run or flow run that covers it. Bench runs are
 named by their plusargs (tb/README.rst).
@@ -131,3 +133,40 @@ named by their plusargs (tb/README.rst).
      - The core copies address, direction and write data into its own
        registers when it takes a request and uses only the copies
      - ``test=resets``
+   * - G1
+     - Free-area fill on an open 800 um window (Metal5 over a macro, or a
+       sparsely routed channel) reaches about 80% (7.3 um gaps between 2.2 um
+       straps at a 19 um pitch give (2.2 + 5.98 x 0.907) / 9.5), over the 75%
+       window maximum and near the 60% global maximum
+     - high
+     - Drawn metal and fill together are held to 60% in every 100 um square
+       of the fill, and the section states all three density rules
+     - ``make density`` on the filled GDS, sign-off ``drc``
+   * - G2
+     - A 12 um free stretch cut at 4.5 um without gaps forms one 11.1 um
+       filler shape, and a 5.3 um stretch leaves a 0.8 um piece
+     - medium
+     - None needed in the fill as built: cells are cut by 0.5 um gaps and
+       parts under 1 um wide are dropped after the cut. The section now says
+       so
+     - ``make density``, sign-off ``drc`` (MnFil.a1, a2, b)
+   * - G3
+     - The drop was checked on the March workload alone, whose current lies
+       in the macros. Capture current in the center band, about 775 um from
+       the taps, gives about three times the drop of a spread load
+     - low
+     - The drop is checked on both peak workloads
+     - ``make power-workloads``
+   * - G4
+     - The section gave the gather's crossing on Metal5 as the reason for no
+       core Metal5 straps, while section 8.2 has no signal crossing a macro
+     - low
+     - The reason is restated: the channels and the center keep every signal
+       layer for the gather's buses
+     - Specification, section 10
+   * - G5
+     - "Every flip-flop is scanned" against spare scan flip-flops with tied
+       inputs, which cannot be on a chain
+     - low
+     - Section 7.4 exempts the spare flip-flops
+     - ``make check-scan`` (chains of functional flops)

@@ -339,8 +339,9 @@ What each reset alone does is given in the interface document, section 4.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``rfc_clock_gate``, with the
 test enable driven by ``test_mode``. They gate the repair table, the select
 and BIST program registers (by write enable), the lane pipeline (by
-classification busy) and the collars (by BIST busy). Every flip-flop is
-scanned. There are 16 chains, 15 on ``clk_core`` and one on ``hclk``,
+classification busy) and the collars (by BIST busy). Every functional
+flip-flop is scanned. The spare flip-flops (section 10) are on no chain,
+because their inputs are tied until a metal change uses them. There are 16 chains, 15 on ``clk_core`` and one on ``hclk``,
 stitched by location after global placement, and no chain ends on a
 synchronizer's first stage. In test mode the reset synchronizers are bypassed
 and all SRAM enables are held off.
@@ -483,19 +484,39 @@ on-chip variation, about 8.0 ns.
 10 Power, fill and spare cells
 ==============================
 
-Signals route on Metal1 to Metal5. The grid uses Metal1 followpins, Metal5
-straps (crossing the macros' Metal4 supply pins, kept sparse over channels and
-off the west 50 um of each channel), TopMetal1 and TopMetal2. Each rail is
-fed at five taps on the block's top grid layer along the north and south
-edges, three on one edge and two on the other, interleaved with the other
-rail. Peak power is the larger of two bench workloads, March on all ten
+Signals route on Metal1 to Metal5. The core grid uses Metal1 followpins,
+TopMetal1 straps (2.2 um wide at a 75.6 um pitch) and TopMetal2 straps at the
+same pitch, inside a TopMetal1 and TopMetal2 ring. The followpins reach the
+TopMetal1 straps through via stacks, so the core grid holds no Metal2 to
+Metal5 strap. The channels and the center keep every signal layer for the
+gather's buses, which leave the channels towards the lanes, and the capture
+pins use Metal5 at the west mouths of the channels. Metal5 straps (2.2 um
+wide at a 19 um pitch) are built only over the SRAMs, where they cross the
+macros' Metal4 supply pins and stop at the macro edge, and they reach
+TopMetal1 there. The drop is checked on both peak workloads, because the
+March current lies mostly in the macros and the capture current in the
+center, farthest from the taps.
+
+Each rail is fed at five taps on the block's top grid layer along the north
+and south edges, three on one edge and two on the other, interleaved with the
+other rail. Peak power is the larger of two bench workloads, March on all ten
 macros and full-rate capture followed by classification. The specification's
 limit of 2% static drop at 1.25 times peak power is checked as 1.6% at the
-peak workload's power (2% / 1.25). Decap is placed before detailed routing
-and filler after it, and metal and active fill are added to the GDS. Spare
-groups (two NAND2, two NOR2, two inverters, a MUX2, a buffer and two scan
-flip-flops, inputs tied) are placed so that every logic instance lies within
-200 um (Manhattan) of a group.
+peak workload's power (2% / 1.25).
+
+Decap is placed before detailed routing and filler after it, and metal and
+active fill are added to the GDS. The deck asks for 35 to 60% of every
+Metal1 to Metal5 layer over the die and for 25 to 75% in each 800 um window
+(stepped by 400 um). Over the lanes the routing and the via stacks leave the
+free Metal2 in narrow, irregular pieces between pin stubs, which rectangular
+tiles fill poorly (19.9% in the worst window), so Metal1 to Metal5 are
+filled with the free area itself. It is kept 0.45 um from drawn metal, cut by
+0.5 um gaps into cells of at most 4.5 um, and only parts at least 1 um wide
+are kept. Open areas would fill to about 80%, so drawn metal and fill
+together are held to 60% in every 100 um square. Activ and the top metals are
+filled with tiles. Spare groups (two NAND2, two NOR2, two
+inverters, a MUX2, a buffer and two scan flip-flops, inputs tied) are placed
+so that every logic instance lies within 200 um (Manhattan) of a group.
 
 11 Sign-off limits
 ==================

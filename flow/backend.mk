@@ -15,8 +15,12 @@ export CTS_BUF_LIST     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PRE_CTS_TCL  = $(FLOW_SCRIPTS)sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)cts_repair.tcl
 
-# SRAM clock pins ahead of the mean register arrival, in ns at slow
-export SRAM_CLOCK_LEAD = 0.8
+# SRAM clock pins ahead of the mean register arrival, in ns at slow once
+# routed. Extraction puts the register tree 0.073 to 0.087 ns earlier than
+# its placement estimate (runs 008 and 010), and the SRAM branch within
+# 0.01 ns of it, so the branch is built for the sum.
+export SRAM_CLOCK_LEAD       = 0.8
+export SRAM_CLOCK_TREE_SHIFT = 0.09
 
 # ---------------------------------------------------------------------------
 # Repair after the tree
@@ -48,3 +52,12 @@ export DECAP_TARGET_PF = 5000
 
 # decap cells break M1.b after routing, so the gaps left then get plain fill
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ---------------------------------------------------------------------------
+# ECO on the routed database
+# ---------------------------------------------------------------------------
+
+# Slack that the ECO stage keeps on extracted wires, in ns. Below it the
+# stage repairs, and the touched nets are routed again.
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN  = 0.02

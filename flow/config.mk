@@ -71,6 +71,7 @@ export PLACE_DENSITY                  = 0.55
 export GPL_TIMING_DRIVEN              = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL          = $(FLOW_SCRIPTS)read_registers.tcl
+export PRE_RESIZE_TCL                 = $(FLOW_SCRIPTS)reset_tree.tcl
 export POST_RESIZE_TCL                = $(FLOW_SCRIPTS)spares.tcl
 export TNS_END_PERCENT                = 100
 

@@ -114,6 +114,23 @@ proc remove_chain {cells} {
     }
 }
 
+# earliest clock arrival among the registers that drive a group's SRAM
+# inputs, which sets the group's hold margin
+proc driver_arrival {group scene} {
+    set times {}
+    foreach pin $group {
+        set inst [[lindex $pin 2] getInst]
+        set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+        foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+            set clock [get_pins -quiet [get_full_name $cell]/CLK]
+            if {[llength $clock] == 0} continue
+            set time [clock_arrival $clock clk_core $scene]
+            if {$time ne ""} { lappend times $time }
+        }
+    }
+    tcl::mathfunc::min {*}$times
+}
+
 proc group_arrival {group scene} {
     mean_of [lmap pin $group {
         set iterm [lindex $pin 2]
@@ -126,9 +143,19 @@ proc group_arrival {group scene} {
 # ---------------------------------------------------------------------------
 
 # The first count spaces the buffers of the longest chain 300 um apart. Each
-# chain then gains or loses whole stages until its lead is nearest the aim.
-set lead_target   $::env(SRAM_CLOCK_LEAD)
+# chain then gains or loses whole stages until its lead is at least the aim
+# and less than one stage above it. The lead counts from the register mean,
+# or from the earliest register that drives the group's SRAM inputs where
+# that comes first, because a driver on an early branch of the tree takes
+# its skew off the hold margin. Once extracted, the register tree arrives
+# earlier than its placement estimate, while the chains keep their
+# estimate, so the aim here is the routed lead plus that shift.
+set lead_target   [expr {$::env(SRAM_CLOCK_LEAD) + $::env(SRAM_CLOCK_TREE_SHIFT)}]
 set register_mean [mean_of [dict values [register_arrivals clk_core slow]]]
+set references {}
+foreach group $groups {
+    lappend references [expr {min($register_mean, [driver_arrival $group slow])}]
+}
 set root_arrival  [clock_arrival [get_pins sram_clock_root_buf/X] clk_core slow]
 set longest 0.0
 foreach group $groups {
@@ -138,21 +165,25 @@ foreach group $groups {
 }
 set stages [lrepeat [llength $groups] [expr {max(2, int(ceil($longest / 300.0)))}]]
 
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     set chains [build_chains $block $repeater $groups $stages $root_net $root_x $root_y]
     estimate_parasitics -placement
     set changes {}
-    foreach group $groups count $stages {
+    foreach group $groups count $stages reference $references {
         set arrival [group_arrival $group slow]
-        set lead    [expr {$register_mean - $arrival}]
+        set lead    [expr {$reference - $arrival}]
         set stage_delay [expr {($arrival - $root_arrival) / $count}]
-        puts [format "sram clocks: round %d, %d stages, registers %.3f ns, SRAMs %.3f ns, lead %.3f ns" \
-                  $round $count $register_mean $arrival $lead]
-        lappend changes [expr {round(($lead - $lead_target) / $stage_delay)}]
+        puts [format "sram clocks: round %d, %d stages, registers %.3f ns, drivers from %.3f ns, SRAMs %.3f ns, lead %.3f ns" \
+                  $round $count $register_mean $reference $arrival $lead]
+        lappend changes [expr {int(floor(($lead - $lead_target) / $stage_delay))}]
     }
-    if {[lsort -unique $changes] eq "0" || $round == 3} break
+    if {[lsort -unique $changes] eq "0" || $round == 5} break
     foreach cells $chains { remove_chain $cells }
     set stages [lmap count $stages change $changes { expr {max(1, $count + $change)} }]
+}
+
+if {[lsort -unique $changes] ne "0"} {
+    puts "sram clocks: warning, stage counts still off by $changes after the last round"
 }
 
 # hand-built, so repairs must leave it as it is

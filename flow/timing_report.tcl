@@ -32,6 +32,18 @@ foreach check {max min} {
         puts $line
     }
 }
+
+# recovery and removal at the reset pins
+foreach check {max min} {
+    foreach scene {slow fast} {
+        set worst [lindex [find_timing_paths -path_delay $check -scenes $scene -path_group asynchronous \
+                               -sort_by_slack -group_path_count 1] 0]
+        set line [format "%-8s %-4s wns %7.3f ns at %s" [expr {$check eq "max" ? "recovery" : "removal"}] $scene \
+                      [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+        puts $report $line
+        puts $line
+    }
+}
 close $report
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \

@@ -2,21 +2,22 @@
 # ---------------------------------------------------------------------------
 # peak_power.py    Names the peak of the two power workloads
 # ---------------------------------------------------------------------------
-"""Reads the power figures of the sign-off runs of both workloads and names
-the peak.  Usage: peak_power.py NAME=REPORT.json NAME=REPORT.json"""
+"""Reads the power and drop figures of the sign-off runs of both workloads
+and names the peak.  Usage: peak_power.py NAME=REPORT.json NAME=REPORT.json"""
 import json
 import sys
 
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
-           "macro_power_mw", "workload_ns"]
+           "macro_power_mw", "workload_ns", "ir_drop_pct"]
 
 
 def read(report_path):
     with open(report_path) as handle:
         report = json.load(handle)
-    power = report.get("checks", {}).get("power", {})
-    if power.get("status") != "pass":
-        raise ValueError(f"{report_path}: power check {power.get('status', 'missing')}")
+    for check in ("power", "ir"):
+        status = report.get("checks", {}).get(check, {}).get("status", "missing")
+        if status != "pass":
+            raise ValueError(f"{report_path}: {check} check {status}")
     figures = report.get("figures", {})
     missing = [name for name in FIGURES if name not in figures]
     if missing:

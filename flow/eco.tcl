@@ -1,0 +1,124 @@
+# ---------------------------------------------------------------------------
+# eco.tcl    Timing and antenna repair on the routed database
+# ---------------------------------------------------------------------------
+
+set flow_scripts [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+set block      [ord::get_db_block]
+set hold_aim   $::env(ECO_HOLD_MARGIN)
+set setup_aim  $::env(ECO_SETUP_MARGIN)
+set log        [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+
+proc note {log text} {
+    puts $text
+    puts $log $text
+    flush $log
+}
+
+# ---------------------------------------------------------------------------
+# Slack on extracted wires
+# ---------------------------------------------------------------------------
+
+proc worst {check scene} {
+    set path [lindex [find_timing_paths -path_delay $check -scenes $scene -sort_by_slack -group_path_count 1] 0]
+    get_property $path slack
+}
+
+# Extraction reaches timing through a SPEF written and read back.
+proc measure {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    list [worst max slow] [worst min fast] [check_antennas]
+}
+
+lassign [measure] setup hold antennas
+note $log [format "eco: before  setup %.3f ns, hold %.3f ns, antenna nets %d" $setup $hold $antennas]
+
+if {$setup >= $setup_aim && $hold >= $hold_aim && $antennas == 0} {
+    note $log [format "eco: nothing to fix (aims: setup %.3f ns, hold %.3f ns, no antenna net)" $setup_aim $hold_aim]
+    close $log
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Each cell's master and place are kept, so that the nets of every new,
+# resized or moved cell can be routed again and nothing else.
+set before [dict create]
+proc is_filler {inst} {
+    expr {[[$inst getMaster] getType] eq "CORE_SPACER"}
+}
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} continue
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Filler and decap leave the rows so that new cells find room, and come
+# back as in the flow: decap ahead of detailed routing, filler after it.
+remove_fillers
+global_route -start_incremental
+
+if {$setup < $setup_aim} {
+    repair_timing -setup -setup_margin $setup_aim
+}
+if {$hold < $hold_aim} {
+    repair_timing -hold -hold_margin $hold_aim
+}
+detailed_placement
+check_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+    if {[is_filler $inst]} continue
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name]} {
+        note $log "eco: changed [lindex [dict get $before $name] 0] -> [lindex $now 0] $name"
+    } else {
+        note $log "eco: added   [lindex $now 0] $name"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} { note $log "eco: removed [lindex [dict get $before $name] 0] $name" }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+note $log "eco: [dict size $touched] nets routed again"
+
+global_route -end_incremental
+source [file join $flow_scripts decap.tcl]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed 1 -verbose 1
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed 1 -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+
+lassign [measure] setup hold antennas
+note $log [format "eco: after   setup %.3f ns, hold %.3f ns, antenna nets %d" $setup $hold $antennas]
+close $log
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
