@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# checks.mk    Scan, reset and netlist BIST simulations
+# checks.mk    Scan, reset, netlist BIST and three-lane simulations
 # ---------------------------------------------------------------------------
 
 include tools/checks_tools.mk
@@ -33,7 +33,7 @@ SIM_LIMIT   := 600
 need = test -f "$(strip $(1))" || { echo "checks: netlist '$(strip $(1))' not found"; exit 1; }
 
 .PHONY: check-scan check-scan-selftest check-reset-x check-reset-x-selftest \
-        check-bist-netlist check-bist-netlist-selftest
+        check-bist-netlist check-bist-netlist-selftest bench-lanes3
 
 # ---------------------------------------------------------------------------
 # Scan shift
@@ -112,3 +112,43 @@ check-bist-netlist-selftest: tb/files.f
 	    echo "selftest: check-bist-netlist passed bank 3 without BIST"; exit 1; fi
 	grep -q 'read of 024c gave' $(CHECKS)/bist_netlist_selftest/march.log
 	@echo "selftest: check-bist-netlist rejects bank 3 without BIST"
+
+# ---------------------------------------------------------------------------
+# Testbench on the three-lane build
+# ---------------------------------------------------------------------------
+
+# Runs are named by their plusargs, joined by commas. The configuration sets
+# LANES = 3 in the design and in the testbench.
+LANES3_CONFIG := tb/barbel_rfc_tb_lanes3.sv
+LANES3_RUNS   := test=workload test=march test=scrambles test=repair test=counting test=log \
+                 test=busy test=resets test=collisions test=registers \
+                 test=random,seed=1 test=random,seed=2
+
+# $(call lanes3_run,PLUSARGS,LOG)
+lanes3_run = timeout $(SIM_LIMIT) $(call simulate,barbel_rfc_tb_lanes3,$(CELL_MODELS) $(SRAM_MODELS), \
+    $(RTL_FILES) $(BENCH_FILES) $(LANES3_CONFIG),$(1)) > $(2) 2>&1
+
+# Every run must exit cleanly and end in BENCH PASS, and the workload run
+# must print both figures. A failed run is listed and fails the target
+# after all runs have finished.
+bench-lanes3: tb/files.f $(LANES3_CONFIG)
+	rm -rf $(CHECKS)/bench_lanes3
+	mkdir -p $(CHECKS)/bench_lanes3
+	@failed=""; passed=0; \
+	for run in $(LANES3_RUNS); do \
+	    log=$(CHECKS)/bench_lanes3/$$run.log; \
+	    $(call lanes3_run,$$(echo "+$$run" | sed 's/,/ +/g'),$$log); status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        passed=$$((passed + 1)); echo "lanes3: $$run PASS"; \
+	    else \
+	        failed="$$failed $$run"; echo "lanes3: $$run FAIL (exit $$status)"; \
+	        grep -E 'ERROR|BENCH FAIL' $$log | head -5; \
+	    fi; \
+	done; \
+	workload=$(CHECKS)/bench_lanes3/test=workload.log; \
+	for figure in region_cycles lanes; do \
+	    grep -E "^FIGURE $$figure [0-9]+$$" $$workload \
+	        || { echo "lanes3: FIGURE $$figure missing"; failed="$$failed figure:$$figure"; }; \
+	done; \
+	echo "lanes3: $$passed of $(words $(LANES3_RUNS)) runs pass"; \
+	[ -z "$$failed" ] || { echo "lanes3: failed:$$failed"; exit 1; }
