@@ -1,0 +1,513 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst    Barbel-RFC datasheet for the chip's top level
+.. ---------------------------------------------------------------------------
+
+============================
+Barbel-RFC integration
+============================
+
+1 Design
+========
+
+Barbel-RFC is a hard block of 2,385 by 1,590 um in IHP SG13G2, one flat
+level named ``barbel_rfc`` with ten SRAMs and about 32,000 cells
+(doc/specification.rst, section 8.1). It is delivered as a filled GDS, a DEF,
+a netlist and one SDC for each timing mode. The block runs ``clk_core`` at
+115 MHz and ``hclk`` at 50 MHz, and the slow corner is 1.08 V and 125 C,
+the fast one 1.32 V and -40 C (flow/config.mk). Placed and routed figures
+below were taken from run 008 (runs/index.rst) and will be renewed by the
+signed run.
+
+2 Pins
+======
+
+2.1 Placement
+-------------
+
+Every signal pin lies on the die edge as a shape of 0.2 by 0.72 um on the
+layers listed below (flow/pins.tcl). The stretches were measured on the final
+database of run 008, from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 16 22 24
+
+   * - Pins
+     - Edge
+     - Layers
+     - Stretch (um)
+     - Note
+   * - ``cap_fail[255:0]`` (banks 0 to 3)
+     - west
+     - Metal3, Metal5
+     - y 226.38 to 425.88
+     - channel A
+   * - ``cap_fail[511:256]`` (banks 4 to 7), ``cap_valid``, ``cap_ready``,
+       ``cap_addr[8:0]``
+     - west
+     - Metal3, Metal5
+     - y 850.08 to 1053.78
+     - channel B, control at y 946.26 to 957.18
+   * - ``cap_fail[543:512]`` (bank 8)
+     - west
+     - Metal3, Metal5
+     - y 1270.92 to 1362.48
+     - channel C
+   * - ``vd_*`` (21 pins)
+     - east
+     - Metal3, Metal5
+     - y 932.82 to 971.04
+     - channel B
+   * - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north
+     - Metal2, Metal4
+     - x 837.12 to 1010.88
+     -
+   * - ``hclk``, ``clk_core``, ``rst_core_n``
+     - north
+     - Metal4
+     - x 1022.88 to 1061.28
+     -
+   * - ``ahb_*`` (91 pins)
+     - north
+     - Metal2, Metal4
+     - x 1073.28 to 1547.52
+     -
+
+The south edge has no pins. Adjacent pins alternate between the two layers
+of their group.
+
+2.2 Budgets
+-----------
+
+The port budgets of the specification are locked in
+signoff/barbel_rfc.limits.toml and set in constraints/barbel_rfc.sdc. They
+are listed below for ``func`` and ``mbist``. Input budgets are the time that
+the top may take from the clock edge to the block's pin, output budgets the
+time that the top needs after the pin. Both count from the clock edge at the
+mean register arrival of the block's own tree (section 3.2), not from the
+clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 17 17
+
+   * - Ports
+     - Clock
+     - Direction
+     - Max (ns)
+     - Min (ns)
+   * - ``cap_valid``, ``cap_addr``, ``cap_fail``
+     - clk_core
+     - input
+     - 3.50
+     - 0.10
+   * - ``vd_start``
+     - clk_core
+     - input
+     - 4.35
+     - 0.10
+   * - ``cap_ready``, ``vd_ready``, ``vd_valid``, ``vd_addr``, ``vd_class``,
+       ``vd_last``
+     - clk_core
+     - output
+     - 4.35
+     - 0.00
+   * - ``ahb_*`` inputs, ``ahb_hresetn`` included
+     - hclk
+     - input
+     - 9.0
+     - 0.10
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - hclk
+     - output
+     - 9.0
+     - 0.00
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - clk_core (chain 15 hclk)
+     - both
+     - 40% of period
+     - 0.00
+
+In ``shift`` every port has 40% of its clock's period. ``rst_core_n`` is
+asynchronous and bounded to one ``clk_core`` period with no hold check.
+Inputs are timed with an ``sg13g2_buf_4`` as driver and outputs with a load
+of 20 fF. The top must drive no weaker and load no more.
+
+3 Clocks
+========
+
+3.1 Clocks and uncertainty
+--------------------------
+
+The two clocks are asynchronous to each other, and every crossing between
+them lies inside the block (doc/specification.rst, section 7). Their periods
+by mode are given in section 5. Setup uncertainty is 260 ps on ``clk_core``
+and 600 ps on ``hclk``, hold uncertainty 50 ps on both, with 5% on-chip
+variation early and late (constraints/barbel_rfc.sdc).
+
+3.2 Insertion delay
+-------------------
+
+The top must balance each clock to the mean arrival at the block's registers,
+measured from the clock pin. The arrivals of run 008 on the extracted routed
+layout (reports/clock_report.txt of that run) are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - slow
+     - 5,801
+     - 1.638
+     - 1.716
+     - 1.798
+     - 0.161
+   * - ``clk_core``
+     - fast
+     - 5,801
+     - 0.701
+     - 0.735
+     - 0.772
+     - 0.071
+   * - ``hclk``
+     - slow
+     - 97
+     - 0.361
+     - 0.364
+     - 0.366
+     - 0.005
+   * - ``hclk``
+     - fast
+     - 97
+     - 0.155
+     - 0.156
+     - 0.158
+     - 0.003
+
+The twenty SRAM clock pins hang on a branch of their own from the
+``clk_core`` pin, built to lead the mean register arrival by 0.8 ns at the
+slow corner (``SRAM_CLOCK_LEAD`` in flow/backend.mk,
+flow/sram_clock_branch.tcl), because the SRAM inputs need about 1.0 ns of
+hold (doc/specification.rst, section 9). In run 008 the lead was 0.679 to
+0.787 ns (mean 0.751 ns) at slow, with the SRAM pins at 0.929 to 1.037 ns.
+The lead is set inside the block. The top sees one clock pin and balances
+it to the register mean alone.
+
+4 Resets
+========
+
+Each reset acts alone, and neither needs the other first. What each does is
+given in the interface document (doc/interface.rst, section 4), and the
+summary for the top is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Assertion and release
+     - After release
+   * - ``rst_core_n``
+     - Asserts asynchronously, releases through a two-flop synchronizer on
+       ``clk_core``
+     - The core clears the bitmap by itself (512 cycles), then raises
+       ``cap_ready`` and ``vd_ready``. Host transfers to the core are
+       answered with ERROR until the core is out of reset
+   * - ``ahb_hresetn``
+     - Low across at least one rising edge of ``hclk``, released on an
+       ``hclk`` edge
+     - A transfer in the first cycle after the release is taken. It has no
+       effect on the core domain
+
+The BIST results have no reset and are undefined until the first March
+program. With ``test_mode`` high the reset synchronizer is bypassed, and
+``rst_core_n`` acts directly during scan.
+
+5 Modes and constraints
+=======================
+
+The block is timed in three modes, listed below with the committed SDC of
+each (doc/specification.rst, section 7.1). The hand-off SDC of each mode
+will be ``build/views/barbel_rfc_<mode>.sdc``, written by ``make views``.
+``constraints/layout.sdc`` is the merged mode that synthesis and the layout
+flow repair against, and is not handed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 36 26
+
+   * - Mode
+     - ``clk_core``
+     - ``hclk``
+     - Held by case analysis
+     - SDC
+   * - ``func``
+     - 8.70 ns
+     - 20.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 0
+     - ``constraints/func.sdc``
+   * - ``mbist``
+     - 8.70 ns
+     - 20.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
+     - ``constraints/mbist.sdc``
+   * - ``shift``
+     - 40.0 ns
+     - 40.0 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``constraints/shift.sdc``
+
+Each mode file sets its periods and case analysis and then sources
+``constraints/barbel_rfc.sdc``, which holds the clocks, the port budgets of
+section 2.2 and the exceptions.
+
+6 Test
+======
+
+6.1 Scan
+--------
+
+Every functional flip-flop is scanned. Chain ``n`` runs from ``scan_in[n]``
+to ``scan_out[n]``. Chains 0 to 14 shift on ``clk_core`` and hold 376 or 377
+flip-flops each, and chain 15 shifts on ``hclk`` and holds 97, which makes
+5,748 in all on the final netlist of run 008 (``scripts/scan_chains.tcl``,
+as run by ``make check-scan SCAN_STAGE=final``). Shift needs ``test_mode``
+and ``scan_en`` high, which open the clock gates, bypass the reset
+synchronizers and hold every SRAM enable off. The chains are stitched by
+location after global placement (flow/scan_stitch.tcl), and their order
+changes with every layout. The list must be taken from the delivered
+netlist (``build/checks/scan/chains.txt``). No chain ends on a
+synchronizer's first stage, and the 150 spare flip-flops are on no chain.
+
+6.2 Memory BIST
+---------------
+
+The March controller tests all ten SRAMs in parallel and is run from the
+host over AHB-Lite, with the registers of the interface document
+(doc/interface.rst, sections 3.2, 3.3, 3.8 and 3.9). The sequence is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 64
+
+   * - Step
+     - Register
+     - Action
+   * - 1
+     - ``STATUS`` (0x0008)
+     - Wait for BUSY (bit 0) low. If LOG_HELD (bit 4) is set, write
+       LOG_RELEASE (0x8) to ``COMMAND`` first, because BIST_START is refused
+       while the log is held
+   * - 2
+     - ``BIST_CONFIG`` (0x0200)
+     - Element count in bits 3:0, background in bits 5:4
+   * - 3
+     - ``BIST_ELEMENT0`` to ``n-1`` (0x0220 + 4n)
+     - Direction in bit 0, operation count minus 1 in bits 2:1, operation
+       ``k`` in bits ``2k+9:2k+8`` (invert, write)
+   * - 4
+     - ``COMMAND`` (0x0004)
+     - Write BIST_START (0x4)
+   * - 5
+     - ``STATUS`` (0x0008)
+     - Poll until BIST_DONE (bit 7) is high and BUSY is low. BIST_FAIL
+       (bit 8) is the OR of the ten fail flags
+   * - 6
+     - ``BIST_RESULT0`` to ``9`` (0x0240 + 4m), ``BIST_DATA`` (0x0280 + 8m)
+     - Fail flag (bit 31) and first failing address (bits 8:0) of macro
+       ``m``, then the first failing read data
+
+March C- on a solid background, for example, is ``BIST_CONFIG`` 0x06 and
+``BIST_ELEMENT0`` to ``5`` 0x100 (up w0), 0xC02 (up r0 w1), 0x602 (up r1 w0),
+0xC03 (down r0 w1), 0x603 (down r1 w0) and 0x000 (up r0). A March program
+leaves test data in every SRAM, so the block clears the bitmap by itself
+afterwards (512 cycles) and sets ``LOG_COUNT`` to 0. Writes to the BIST
+registers while the block is busy are answered with ERROR. The ``mbist``
+SDC times this mode.
+
+7 Power
+=======
+
+7.1 Supply taps
+---------------
+
+Each rail is fed at five points on the TopMetal2 ring, listed below
+(signoff/barbel_rfc.toml, section ``[power]``, written by
+flow/power_taps.tcl). The top feeds the block at these points, which the
+drop analysis of section 7.2 takes as its sources. The ring runs on
+TopMetal1 and TopMetal2, 5.0 um wide, 2.0 um apart and 4.5 um outside the
+core (flow/pdn.tcl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Side
+     - y (um)
+     - x (um)
+   * - VDD
+     - north
+     - 1582.70
+     - 122.55, 1073.67, 2024.79
+   * - VDD
+     - south
+     - 8.68
+     - 598.11, 1549.23
+   * - VSS
+     - north
+     - 1575.70
+     - 837.99, 1783.51
+   * - VSS
+     - south
+     - 15.68
+     - 365.23, 1310.75, 2256.27
+
+7.2 Peak power and static drop
+------------------------------
+
+Peak power is the larger of the two workloads of the specification,
+measured on the routed netlist of run 008 with its extracted parasitics
+(run 009, runs/009_peak_power.rst). The figures are listed below, where the
+drop at the capture workload is the one taken in run 008.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power (mW)
+     - VDD drop
+     - VSS drop
+   * - March on all ten SRAMs (peak)
+     - 61.2
+     - 0.556%
+     - 0.538%
+   * - Capture and classification
+     - 22.1
+     - 0.273%
+     - 0.242%
+
+The block's static drop limit is 2% at 1.25 times peak power, held as 1.6%
+at peak power (signoff/barbel_rfc.limits.toml). The drop was computed with
+the ten taps alone as sources, so it covers the block's grid from the taps
+inward and none of the top's. Glitch power is not counted.
+
+8 Layers and regions
+====================
+
+With its wiring, its grid and its fill, the block covers every layer from
+Activ to TopMetal2 over its whole outline. The use of each metal is listed
+below (flow/pdn.tcl, signoff/barbel_rfc.limits.toml). The top therefore
+neither routes nor fills anywhere inside the die area, and connects only at
+the pins of section 2 and the taps of section 7.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use in the block
+   * - Metal1
+     - Signals and the cell rails
+   * - Metal2 to Metal4
+     - Signals, and the SRAMs' own supply pins on Metal4
+   * - Metal5
+     - Signals, and supply straps over the SRAMs only
+   * - TopMetal1
+     - Supply straps over the whole core (pitch 75.6 um) and the ring
+   * - TopMetal2
+     - Supply straps over the whole core (pitch 75.6 um) and the ring,
+       which carries the taps
+
+The block's own metal and active fill lies in its GDS on the kit's filler
+datatype (22), on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2
+(flow/density_fill.py). Two density items stay open in the filled GDS of
+run 008 (signoff/pending): Metal2 coverage of 19.87% against 25% in the
+800 um window from (800, 400) to (1600, 1200) um over the lanes, and 14
+spacing markers between filler shapes, which the current fill script
+removes but no whole sign-off run has confirmed yet. A chip-level density
+check will see the same window.
+
+9 Spare cells
+=============
+
+9.1 Map
+-------
+
+Spare groups are placed so that every logic instance lies within 200 um
+(Manhattan) of one (flow/spares.tcl, run 006). Each group holds two NAND2,
+two NOR2, two inverters, a MUX2, a buffer and two scan flip-flops. Every
+input but a clock is tied low by the group's own ``sg13g2_tielo``. The
+flip-flops are clocked by the ``clk_core`` tree, held in reset by their tied
+``RESET_B`` and kept off the scan chains. ``make spare-map`` reads the final
+database and writes ``build/spare_map.csv``, with one row for each input pin
+of a spare cell and one for each tie cell. A row gives the group, the cell
+(``spare_<group>_<index>`` or ``spare_<group>_tie``) and its master, the
+lower-left corner in um and the orientation, the output net (empty while
+the cell is unused), the input pin and its net (``spare_<group>_low`` while
+tied), and the cell that drives that net with its master.
+
+The target fails, and writes no map, where no group is found, a group lacks
+a cell or its tie cell, or a spare input has no net or an undriven one. On
+the run 008 database it lists 75 groups (150 NAND2, 150 NOR2, 150
+inverters, 75 MUX2, 75 buffers, 150 flip-flops and 75 tie cells), with all
+1,800 inputs driven.
+
+9.2 Metal-only change
+---------------------
+
+A metal-only change uses the spares as they are placed, and keeps every
+base layer. The steps are as follows:
+
+#. Pick free cells (empty ``output_net``) from the group nearest the logic
+   to be changed.
+#. In the routed database, clear the cell's do-not-touch flag (set on the
+   combinational spares, which the database then refuses to disconnect),
+   take the inputs to be used off the tie net, and connect them and the
+   output to the nets of the change. Unused inputs stay tied. A spare
+   flip-flop also needs ``RESET_B`` moved from the tie to a reset net, and
+   it stays off the scan chains.
+#. Remove the wires of every touched net, and route those nets again with
+   incremental global routing followed by detailed routing.
+#. Rebuild the final views and fill, run the sign-off again, and write the
+   map again, which then shows the used cells with their nets.
+
+10 Rebuilding the block
+=======================
+
+The block is rebuilt from a checkout with the targets listed below
+(README.md). The flow's results are written to
+``build/flow/results/ihp-sg13g2/barbel_rfc/base`` (``6_final.def``,
+``6_final.v``, ``6_final.spef``, ``6_final_filled.gds``), and the installed
+tools and their versions are listed in tools/README.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Command
+     - Result
+   * - ``make place``
+     - Synthesis, scan, floorplan, power grid and placement (about a minute)
+   * - ``make fill``
+     - Clock trees, routing, finishing and the filled GDS (about 25 minutes)
+   * - ``make clock-report``, ``make timing-report``
+     - Insertion delay, SRAM lead and timing of each stage
+   * - ``make signoff``
+     - The filled GDS, the whole sign-off run and every own check
+   * - ``make power-workloads``
+     - Power of both peak workloads
+   * - ``make check-scan SCAN_STAGE=final``
+     - Chain list and shift simulation of the final netlist
+   * - ``make spare-map``
+     - The spare-cell map of section 9
+   * - ``make views``
+     - The hand-off SDC of each mode
