@@ -11,12 +11,13 @@ Barbel-RFC integration
 
 Barbel-RFC is a hard block of 2,385 by 1,590 um in IHP SG13G2, one flat
 level named ``barbel_rfc`` with ten SRAMs and about 32,000 cells
-(doc/specification.rst, section 8.1). It is delivered as a filled GDS, a DEF,
-a netlist and one SDC for each timing mode. The block runs ``clk_core`` at
-115 MHz and ``hclk`` at 50 MHz, and the slow corner is 1.08 V and 125 C,
-the fast one 1.32 V and -40 C (flow/config.mk). Placed and routed figures
-below were taken from run 008 (runs/index.rst) and will be renewed by the
-signed run.
+(Barbel-RFC specification, section 8.1). It is delivered as a filled GDS, a
+DEF, a netlist and one SDC for each timing mode. The block runs ``clk_core``
+at 115 MHz and ``hclk`` at 50 MHz, and the slow corner is 1.08 V and 125 C,
+the fast one 1.32 V and -40 C. The clock arrivals of section 3.2 and the
+power figures of section 7.2 are those of the signed run (run 012). The pin
+stretches and the scan chains were measured in run 008, and neither has
+changed since.
 
 2 Pins
 ======
@@ -25,8 +26,10 @@ signed run.
 -------------
 
 Every signal pin lies on the die edge as a shape of 0.2 by 0.72 um on the
-layers listed below (flow/pins.tcl). The stretches were measured on the final
-database of run 008, from the south-west corner of the die.
+layers listed below. The pins are placed by flow/pins.tcl, which spreads each
+group evenly over its stretch, so they keep their places in every layout. The
+stretches were measured on the final database of run 008, from the
+south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -141,17 +144,17 @@ of 20 fF. The top must drive no weaker and load no more.
 --------------------------
 
 The two clocks are asynchronous to each other, and every crossing between
-them lies inside the block (doc/specification.rst, section 7). Their periods
-by mode are given in section 5. Setup uncertainty is 260 ps on ``clk_core``
-and 600 ps on ``hclk``, hold uncertainty 50 ps on both, with 5% on-chip
-variation early and late (constraints/barbel_rfc.sdc).
+them lies inside the block (Barbel-RFC specification, section 7.2). Their
+periods by mode are given in section 5. Setup uncertainty is 260 ps on
+``clk_core`` and 600 ps on ``hclk``, and hold uncertainty is 50 ps on both,
+with 5% on-chip variation early and late.
 
 3.2 Insertion delay
 -------------------
 
 The top must balance each clock to the mean arrival at the block's registers,
-measured from the clock pin. The arrivals of run 008 on the extracted routed
-layout (reports/clock_report.txt of that run) are listed below.
+measured from the clock pin. The arrivals of the signed run on the extracted
+routed layout, as ``make timing-report`` gives them, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -166,46 +169,73 @@ layout (reports/clock_report.txt of that run) are listed below.
    * - ``clk_core``
      - slow
      - 5,801
-     - 1.638
-     - 1.716
-     - 1.798
-     - 0.161
+     - 1.799
+     - 1.874
+     - 1.912
+     - 0.113
    * - ``clk_core``
      - fast
      - 5,801
-     - 0.701
-     - 0.735
-     - 0.772
-     - 0.071
+     - 0.841
+     - 0.907
+     - 0.966
+     - 0.124
    * - ``hclk``
      - slow
      - 97
-     - 0.361
-     - 0.364
-     - 0.366
-     - 0.005
+     - 0.377
+     - 0.378
+     - 0.380
+     - 0.003
    * - ``hclk``
      - fast
      - 97
-     - 0.155
-     - 0.156
-     - 0.158
-     - 0.003
+     - 0.164
+     - 0.166
+     - 0.169
+     - 0.005
+
+The SRAM clock branch of section 3.3 in the same run is listed below. The
+lead is the time by which each SRAM clock pin comes before the mean register
+arrival of ``clk_core`` at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at slow
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+   * - Arrival at the twenty SRAM clock pins
+     - 0.848
+     - 0.875
+     - 0.918
+   * - Lead of the SRAM clock pins
+     - 0.956
+     - 0.999
+     - 1.027
+
+3.3 SRAM clock branch
+---------------------
 
 The twenty SRAM clock pins hang on a branch of their own from the
-``clk_core`` pin, built to lead the mean register arrival by 0.8 ns at the
-slow corner (``SRAM_CLOCK_LEAD`` in flow/backend.mk,
-flow/sram_clock_branch.tcl), because the SRAM inputs need about 1.0 ns of
-hold (doc/specification.rst, section 9). In run 008 the lead was 0.679 to
-0.787 ns (mean 0.751 ns) at slow, with the SRAM pins at 0.929 to 1.037 ns.
-The lead is set inside the block. The top sees one clock pin and balances
-it to the register mean alone.
+``clk_core`` pin, because the SRAM inputs need about 1.0 ns of hold
+(Barbel-RFC specification, section 9). Each group of SRAM clock pins is fed
+by its own chain of buffers, which aims at a lead of 0.8 ns on the routed
+layout at the slow corner. The lead counts from the mean register arrival,
+or from the earliest register that drives the group's SRAM inputs where that
+register comes earlier than the mean. Once routed, the register tree arrives
+about 0.09 ns earlier than its placement estimate while the chains keep
+theirs, so each chain is tuned at placement to a lead of 0.8 + 0.09 ns. For
+the lead reached in the signed run, see section 3.2. The lead is set inside
+the block. The top sees one clock pin and balances it to the register mean
+alone.
 
 4 Resets
 ========
 
 Each reset acts alone, and neither needs the other first. What each does is
-given in the interface document (doc/interface.rst, section 4), and the
+given in the interface document (Barbel-RFC interface, section 4), and the
 summary for the top is listed below.
 
 .. list-table::
@@ -227,15 +257,17 @@ summary for the top is listed below.
      - A transfer in the first cycle after the release is taken. It has no
        effect on the core domain
 
-The BIST results have no reset and are undefined until the first March
-program. With ``test_mode`` high the reset synchronizer is bypassed, and
-``rst_core_n`` acts directly during scan.
+Both resets reach their flip-flops through balanced buffer trees built
+after placement, in groups of six sinks, and the core reset's tree reaches
+its 1,529 reset pins in five levels. The BIST results have no reset and are
+undefined until the first March program. With ``test_mode`` high the reset
+synchronizer is bypassed, and ``rst_core_n`` acts directly during scan.
 
 5 Modes and constraints
 =======================
 
 The block is timed in three modes, listed below with the committed SDC of
-each (doc/specification.rst, section 7.1). The hand-off SDC of each mode
+each (Barbel-RFC specification, section 7.1). The hand-off SDC of each mode
 will be ``build/views/barbel_rfc_<mode>.sdc``, written by ``make views``.
 ``constraints/layout.sdc`` is the merged mode that synthesis and the layout
 flow repair against, and is not handed off.
@@ -278,22 +310,22 @@ section 2.2 and the exceptions.
 Every functional flip-flop is scanned. Chain ``n`` runs from ``scan_in[n]``
 to ``scan_out[n]``. Chains 0 to 14 shift on ``clk_core`` and hold 376 or 377
 flip-flops each, and chain 15 shifts on ``hclk`` and holds 97, which makes
-5,748 in all on the final netlist of run 008 (``scripts/scan_chains.tcl``,
-as run by ``make check-scan SCAN_STAGE=final``). Shift needs ``test_mode``
-and ``scan_en`` high, which open the clock gates, bypass the reset
-synchronizers and hold every SRAM enable off. The chains are stitched by
-location after global placement (flow/scan_stitch.tcl), and their order
-changes with every layout. The list must be taken from the delivered
-netlist (``build/checks/scan/chains.txt``). No chain ends on a
-synchronizer's first stage, and the 150 spare flip-flops are on no chain.
+5,748 in all on the final netlist of run 008, as
+``make check-scan SCAN_STAGE=final`` reports them. Shift needs
+``test_mode`` and ``scan_en`` high, which open the clock gates, bypass the
+reset synchronizers and hold every SRAM enable off. The chains are stitched
+by location after global placement, and their order changes with every
+layout. The list must therefore be taken from the delivered netlist, and the
+same target writes it to ``build/checks/scan/chains.txt``. No chain ends on
+a synchronizer's first stage, and the 150 spare flip-flops are on no chain.
 
 6.2 Memory BIST
 ---------------
 
 The March controller tests all ten SRAMs in parallel and is run from the
 host over AHB-Lite, with the registers of the interface document
-(doc/interface.rst, sections 3.2, 3.3, 3.8 and 3.9). The sequence is listed
-below.
+(Barbel-RFC interface, sections 3.2, 3.3, 3.8 and 3.9). The sequence is
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -340,12 +372,10 @@ SDC times this mode.
 7.1 Supply taps
 ---------------
 
-Each rail is fed at five points on the TopMetal2 ring, listed below
-(signoff/barbel_rfc.toml, section ``[power]``, written by
-flow/power_taps.tcl). The top feeds the block at these points, which the
-drop analysis of section 7.2 takes as its sources. The ring runs on
-TopMetal1 and TopMetal2, 5.0 um wide, 2.0 um apart and 4.5 um outside the
-core (flow/pdn.tcl).
+Each rail is fed at five points on the TopMetal2 ring, listed below. The
+top feeds the block at these points, which the drop analysis of section 7.2
+takes as its sources. The ring runs on TopMetal1 and TopMetal2, 5.0 um wide,
+2.0 um apart and 4.5 um outside the core.
 
 .. list-table::
    :header-rows: 1
@@ -374,38 +404,42 @@ core (flow/pdn.tcl).
 7.2 Peak power and static drop
 ------------------------------
 
-Peak power is the larger of the two workloads of the specification,
-measured on the routed netlist of run 008 with its extracted parasitics
-(run 009, runs/009_peak_power.rst). The figures are listed below, where the
-drop at the capture workload is the one taken in run 008.
+Peak power is the larger of the two workloads of the specification, March
+on all ten SRAMs and capture followed by classification (Barbel-RFC
+specification, section 10). ``make power-workloads`` runs the power and
+static drop checks of the sign-off command on each workload, with the routed
+netlist and its extracted parasitics. The figures of the signed run are
+listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
      - Power (mW)
-     - VDD drop
-     - VSS drop
+     - VDD drop (%)
+     - VSS drop (%)
    * - March on all ten SRAMs (peak)
-     - 61.2
-     - 0.556%
-     - 0.538%
+     - 90.6
+     - 0.805
+     - 0.757
    * - Capture and classification
-     - 22.1
-     - 0.273%
-     - 0.242%
+     - 21.4
+     - 0.238
+     - 0.243
 
 The block's static drop limit is 2% at 1.25 times peak power, held as 1.6%
-at peak power (signoff/barbel_rfc.limits.toml). The drop was computed with
-the ten taps alone as sources, so it covers the block's grid from the taps
-inward and none of the top's. Glitch power is not counted.
+at peak power, and both workloads are checked against it. The March current
+lies mostly in the SRAMs and the capture current in the center, farthest
+from the taps. The drop was computed with the ten taps alone as sources, so
+it covers the block's grid from the taps inward and none of the top's.
+Glitch power is not counted.
 
 8 Layers and regions
 ====================
 
 With its wiring, its grid and its fill, the block covers every layer from
 Activ to TopMetal2 over its whole outline. The use of each metal is listed
-below (flow/pdn.tcl, signoff/barbel_rfc.limits.toml). The top therefore
+below (Barbel-RFC specification, section 10). The top therefore
 neither routes nor fills anywhere inside the die area, and connects only at
 the pins of section 2 and the taps of section 7.1.
 
@@ -428,13 +462,13 @@ the pins of section 2 and the taps of section 7.1.
        which carries the taps
 
 The block's own metal and active fill lies in its GDS on the kit's filler
-datatype (22), on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2
-(flow/density_fill.py). Two density items stay open in the filled GDS of
-run 008 (signoff/pending): Metal2 coverage of 19.87% against 25% in the
-800 um window from (800, 400) to (1600, 1200) um over the lanes, and 14
-spacing markers between filler shapes, which the current fill script
-removes but no whole sign-off run has confirmed yet. A chip-level density
-check will see the same window.
+datatype (22), on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2. Metal1
+to Metal5 are filled with pieces of the free area itself. The free area is
+taken 0.45 um from drawn metal and cut by 0.5 um gaps into cells of at most
+4.5 um, and a piece is kept where it is at least 1 um wide. Drawn metal and
+fill together are held to 60% in every 100 um square. Activ and the top
+metals are filled with tiles. The filled GDS meets every density window of
+the deck, which ``make density`` checks with the kit's density rules.
 
 9 Spare cells
 =============
@@ -443,8 +477,9 @@ check will see the same window.
 -------
 
 Spare groups are placed so that every logic instance lies within 200 um
-(Manhattan) of one (flow/spares.tcl, run 006). Each group holds two NAND2,
-two NOR2, two inverters, a MUX2, a buffer and two scan flip-flops. Every
+(Manhattan) of one (Barbel-RFC specification, section 10). Each group holds
+two NAND2, two NOR2, two inverters, a MUX2, a buffer and two scan
+flip-flops. Every
 input but a clock is tied low by the group's own ``sg13g2_tielo``. The
 flip-flops are clocked by the ``clk_core`` tree, held in reset by their tied
 ``RESET_B`` and kept off the scan chains. ``make spare-map`` reads the final
@@ -456,16 +491,15 @@ the cell is unused), the input pin and its net (``spare_<group>_low`` while
 tied), and the cell that drives that net with its master.
 
 The target fails, and writes no map, where no group is found, a group lacks
-a cell or its tie cell, or a spare input has no net or an undriven one. On
-the run 008 database it lists 75 groups (150 NAND2, 150 NOR2, 150
-inverters, 75 MUX2, 75 buffers, 150 flip-flops and 75 tie cells), with all
-1,800 inputs driven.
+a cell or its tie cell, or a spare input has no net or an undriven one. The
+block holds 75 groups (150 NAND2, 150 NOR2, 150 inverters, 75 MUX2, 75
+buffers, 150 flip-flops and 75 tie cells), with 1,800 inputs in all.
 
 9.2 Metal-only change
 ---------------------
 
 A metal-only change uses the spares as they are placed, and keeps every
-base layer. The steps are as follows:
+base layer. The steps are listed below.
 
 #. Pick free cells (empty ``output_net``) from the group nearest the logic
    to be changed.
@@ -483,11 +517,12 @@ base layer. The steps are as follows:
 10 Rebuilding the block
 =======================
 
-The block is rebuilt from a checkout with the targets listed below
-(README.md). The flow's results are written to
-``build/flow/results/ihp-sg13g2/barbel_rfc/base`` (``6_final.def``,
-``6_final.v``, ``6_final.spef``, ``6_final_filled.gds``), and the installed
-tools and their versions are listed in tools/README.rst.
+The block is rebuilt from a checkout with the targets listed below. The
+flow writes its final DEF, netlist, parasitics and filled GDS to
+``build/flow/results/ihp-sg13g2/barbel_rfc/base`` as ``6_final.def``,
+``6_final.v``, ``6_final.spef`` and ``6_final_filled.gds``. The installed
+tools and their versions are listed in the tools' notes (Tools of the
+Barbel-RFC flow, section 1).
 
 .. list-table::
    :header-rows: 1
@@ -496,15 +531,19 @@ tools and their versions are listed in tools/README.rst.
    * - Command
      - Result
    * - ``make place``
-     - Synthesis, scan, floorplan, power grid and placement (about a minute)
+     - Synthesis, scan, floorplan, power grid, placement and the reset
+       trees (about a minute)
    * - ``make fill``
-     - Clock trees, routing, finishing and the filled GDS (about 25 minutes)
+     - Clock trees, routing and its repair, finishing and the filled GDS
+       (about 25 minutes)
    * - ``make clock-report``, ``make timing-report``
      - Insertion delay, SRAM lead and timing of each stage
    * - ``make signoff``
      - The filled GDS, the whole sign-off run and every own check
+   * - ``make density``
+     - The kit's density rules on the filled GDS
    * - ``make power-workloads``
-     - Power of both peak workloads
+     - Power and static drop of both peak workloads
    * - ``make check-scan SCAN_STAGE=final``
      - Chain list and shift simulation of the final netlist
    * - ``make spare-map``

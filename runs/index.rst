@@ -115,3 +115,33 @@ utilization counts cells and SRAMs over the core.
      -
      -
      - 009_peak_power.rst
+   * - 010
+     - b99251e
+     - routed and filled (scratch builds)
+     - +1.409
+     - 0
+     - +0.067
+     - 0 on real tracks
+     - 0 (router); density and filler rules pass
+     - 686,202 (58%)
+     - 010_closure_flow.rst
+   * - 011
+     - 547fb29
+     - hand-off views and read-back
+     -
+     -
+     - +0.041 (views' SPEF)
+     -
+     -
+     -
+     - 011_views.rst
+   * - 012
+     - 547fb29
+     - whole sign-off, clean checkout (SIGNOFF PASS)
+     - +1.498
+     - 0
+     - +0.056
+     - 0 on real tracks
+     - 0 (DRC deck)
+     - 686,202 (58.4%)
+     - 012_signoff.rst

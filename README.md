@@ -11,61 +11,60 @@ uncorrectable locations are logged in a tenth SRAM for the host, which
 reaches the block over AHB-Lite. A programmable March controller tests all
 ten SRAMs through their BIST ports.
 
-![Routed layout](doc/layout.png)
+![Signed layout](doc/layout.png)
 
-The picture shows the routed block (run 008): ten SRAMs in two facing
-columns of five rows, the lanes in the center, and each bank's read logic in
-the channels between facing rows.
+The picture shows the signed, routed block (run 012): ten SRAMs in two
+facing columns of five rows, the lanes in the center, and each bank's read
+logic in the channels between facing rows.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run on the filled GDS
-(run 008, commit `070c004`) passed every check but DRC, whose markers all
-lie on fill: one Metal2 density window and 14 filler spacing markers. They
-stand in `signoff/pending`. The RTL is frozen at commit `eb2f279` (section
-"RTL freeze" below). Figures name the run that gave them (`runs/index.rst`).
+The block is **signed off**. One `make signoff` from a clean checkout of
+commit `547fb29` rebuilt the block from the RTL to the filled GDS and gave
+`SIGNOFF PASS barbel_rfc: 29 passed` in all three modes and every corner, and
+every own check passed (run 012, `runs/012_signoff.rst`). The RTL is frozen
+at commit `eb2f279` (section "RTL freeze" below). Figures name the run that
+gave them (`runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Planned size | about 32,000 cells (ceiling 64,000) | 31,934 cells, `LANES = 4` | 005 |
-| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.475 ns, TNS 0 | 008 |
-| Hold, every mode and corner, 50 ps | >= 0 | +0.028 ns | 008 |
-| Placed timing (trial netlist) | WNS >= -0.435 ns | +0.419 ns, TNS 0 | 005 |
-| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 008 |
-| Region cycles | at most 2048 / LANES + 8 = 520 | 519 (`FIGURE region_cycles`) | 008 |
-| Starting utilization | 56% | 56.2% after synthesis and scan, 57.9% placed | 005 |
-| Outline | 3:2, long side horizontal | 2,385 x 1,590 um (3.792 mm2) | 005 |
-| Static IR drop | 1.6% at the peak workload's power | 0.556% (VDD), 0.538% (VSS) at 61.2 mW | 009 |
-| Peak power | larger of two workloads | March 61.2 mW, capture and classification 22.1 mW | 009 |
-| Spare cells | every logic instance within 200 um of a group | 75 groups, every cell within 200 um | 006 |
-| Scan | 16 chains, every flop | 16 chains hold 5,748 of 5,748 flops, shift simulation passes on the routed netlist | 008 |
-| Testbench | every run passes | 12 of 12 runs on RTL and on both netlists | 008 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | 008 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 008 |
-| DRC, LVS, antenna on the filled GDS | clean | LVS and antenna clean; DRC markers only on fill: `M2Fil.h` (19.87% against 25% in one window) and 14 filler spacing markers | 008 |
+| Planned size | about 32,000 cells (ceiling 64,000) | 31,924 cells, `LANES = 4` | 012 |
+| Outline | 3:2, die area at most 3,792,150 um2 | 2,385 x 1,590 um (3,792,150 um2) | 012 |
+| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.498 ns, TNS 0 | 012 |
+| Hold, every mode and corner, 50 ps | >= 0 | +0.056 ns (fast) | 012 |
+| Recovery and removal | >= 0 | every mode and corner | 012 |
+| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 012 |
+| Region cycles | at most 2048 / LANES + 8 = 520 | 519 (`FIGURE region_cycles`) | 012 |
+| Starting utilization | 56% | 56.2% after synthesis and scan, 58.4% routed | 005, 012 |
+| Static IR drop | 1.6% at the peak workload's power | 0.805% at 90.6 mW (March) | 012 |
+| Peak power | larger of two workloads | March 90.6 mW | 012 |
+| Spare cells | every logic instance within 200 um of a group | 75 groups, floorplan check passes | 012 |
+| Scan | 16 chains, every functional flop | 16 chains hold 5,748 of 5,748 flops, shift simulation passes on the routed netlist | 012 |
+| Testbench | every run passes | 12 of 12 runs on RTL and on both netlists | 012 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | 012 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 012 |
+| DRC, LVS, antenna on the filled GDS | clean | clean, with every density window met | 012 |
 
 What is closed: the specification, the interface document and the review
-table; the reference model, the RTL of every unit and the testbench, with
-coverage and mutants passing; constraints by mode; the flow from synthesis
-through scan, clock trees, routing and fill to a GDS; timing, electrical
-rules, clocks, crossings, equivalence, gate-level simulation, power, IR drop,
-LVS and antenna in the sign-off run; the own scan, four-state reset, netlist
-March, floorplan and peak-power checks.
+table; the reference model, the RTL of every unit and the testbench; the
+flow from synthesis through scan, reset trees, clock trees, routing, the ECO
+stage and fill to a GDS; the whole sign-off run; the own scan, four-state
+reset, netlist March, floorplan, density, peak-power and spare-map checks;
+and the hand-off views with their read-back (`make views`, run 011).
 
-What is open: the Metal2 density window over the lanes (`signoff/pending`,
-`runs/007_metal2_window.rst`), which needs Metal2 in the center that the
-plan's grid does not have, and the filler spacing markers
-(`runs/008_full_signoff.rst`). The fill script now drops the close tiles
-(commit `a5d8ada`), and a space check found none left in a rebuilt fill,
-but no whole sign-off run has read that fill yet. The block has a single
-level, so flat timing across a hierarchy does not apply.
+What is open: the three-lane build, a sizing option, misses its throughput
+bound by design (1,031 cycles a region against 690) and stands as an open row
+in `signoff/pending`. The released block has four lanes. Control mutants 90,
+106 and 108 survive and change no port. The stricter antenna deck of the
+kit's closing notes was not run. The block has a single level, so flat
+timing across a hierarchy does not apply.
 
 ### RTL freeze
 
 The RTL is frozen at commit `eb2f279`, with 31,934 cells after synthesis
 (run 005). The outline fixed from it at a starting utilization of 56% is a
 die of 2,385 by 1,590 um (3,792,150 um2, exactly 3:2, long side horizontal)
-around a core of 2,345 by 1,550 um (doc/specification.rst, section 8.1).
+around a core of 2,345 by 1,550 um (Barbel-RFC specification, section 8.1).
 Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Use
@@ -73,30 +72,35 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, the flow through placement with its checks, the floorplan check, equivalence of the placed netlist, the early sign-off, and the scan and reset checks |
-| `make place` | Synthesis, scan, floorplan, power grid and placement (about a minute) |
-| `make fill` | Clock trees, routing, finishing and the filled GDS (about 25 minutes) |
-| `make signoff` | The filled GDS, the whole sign-off run and every own check |
-| `make power-workloads` | Power of both peak workloads, naming the peak |
+| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the scan and reset checks |
+| `make place` | Synthesis, scan, floorplan, power grid, placement and reset trees |
+| `make fill` | Clock trees, routing, the ECO stage, finishing and the filled GDS |
+| `make signoff` | The filled GDS, the whole sign-off run with `--record`, every own check, the reports and the hand-off views; `RELEASE=1` runs the release bars instead |
+| `make views` | The hand-off views in `build/views/` (GDS, netlists, SPEF, SDC, LEF, Liberty), and `make views-readback` reads them back |
+| `make spare-map` | The spare-cell map in `build/spare_map.csv` |
+| `make power-workloads` | Power and drop of both peak workloads, naming the peak |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-scan`, `make check-reset-x`, `make check-bist-netlist` | The project's own netlist and reset simulations |
 
+Each stage restarts only where the content of its inputs changed, so a new
+checkout with its old `build/` goes on where it stopped.
+
 The project needs the `signoff` command (sign-off checks), the IHP SG13G2 kit
-in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Yosys and
-KLayout. The installed synthesis, layout, simulation and equivalence tools,
-their versions and which one runs each step are listed in
+in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator,
+Yosys and KLayout. The installed synthesis, layout, simulation and
+equivalence tools, their versions and which one runs each step are listed in
 [tools/README.rst](tools/README.rst).
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification with floorplan and clocking, interface (ports, registers, ordering), design review table, candidate table |
+| `doc/` | Specification with floorplan and clocking, interface (ports, registers, ordering), integration notes, design review table, candidate table |
 | `rtl/` | RTL, one module per file (`rtl/files.f`) |
 | `model/`, `tb/` | Reference model and the self-checking testbench |
 | `constraints/` | SDC for `func`, `mbist` and `shift`, and the merged layout mode |
-| `flow/` | Flow settings and layout scripts (floorplan, pins, grid, scan, spares) |
+| `flow/` | Flow settings and layout scripts (floorplan, pins, grid, scan, reset trees, spares, ECO, fill, views) |
 | `scripts/`, `tests/cases/` | Own checks and the bad inputs that each is seen to fail on |
-| `signoff/` | Sign-off configuration and the locked limits |
-| `runs/` | Run table (`runs/index.rst`) and a record of each run that decided something |
+| `signoff/` | Sign-off configuration, the locked limits and the open rows |
+| `runs/` | Run table (`runs/index.rst`), a record of each run that decided something, and the recorded sign-off figures |
 | `tools/` | Everything that names the installed tools |
