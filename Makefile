@@ -29,9 +29,13 @@ synth: $(SYNTH_DIR)/barbel_rfc.v
 # Stamps hold the checksums of a stage's inputs. A stamp is written again,
 # and the first database of its stage removed, only when the content of an
 # input changes, so that a new checkout of an unchanged design restarts
-# nowhere. $(call stamp,FILE,INPUTS,DATABASES)
-stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | cmp -s - $(1) || \
-        { rm -f $(3); sha256sum $(2) > $(1); echo "stamp: $(notdir $(1)) renewed"; }
+# nowhere. The flow itself also compares the dates of a few hook scripts
+# with its databases, so inputs whose content is unchanged take the stamp's
+# date, which is older than the databases built from them.
+# $(call stamp,FILE,INPUTS,DATABASES)
+stamp = mkdir -p $(dir $(1)) && \
+        if sha256sum $(2) | cmp -s - $(1); then touch -r $(1) $(2); else \
+            rm -f $(3); sha256sum $(2) > $(1); echo "stamp: $(notdir $(1)) renewed"; fi
 
 # the netlist and constraints are copied only when their content changes
 $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/barbel_rfc.v

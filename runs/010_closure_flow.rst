@@ -83,6 +83,19 @@ database (hold +0.007 ns) it added 93 hold buffers and resized 9 cells, routed
 with setup unchanged (+1.399 ns). On the build below it found nothing to fix
 and said so.
 
+Restart by content
+------------------
+
+Stage stamps now hold the checksums of each stage's inputs, and synthesis
+has one of its own. A new checkout of commit 547fb29 on a copy of the
+``build/`` of run 012 still restarted at the floorplan (12 minutes to the
+filled GDS), because the flow itself compares the dates of three hook
+scripts (floorplan, grid and global route) with its databases. Inputs whose
+content is unchanged now take their stamp's date. With that, a second new
+checkout on the same folder ran ``make fill`` in 20 s with no stage started,
+and a changed ``flow/global_route.tcl`` restarted the flow at global routing
+alone (41 s to the ECO stage).
+
 Figures
 -------
 
