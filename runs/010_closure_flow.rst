@@ -83,6 +83,21 @@ database (hold +0.007 ns) it added 93 hold buffers and resized 9 cells, routed
 with setup unchanged (+1.399 ns). On the build below it found nothing to fix
 and said so.
 
+Antenna at the SRAM inputs
+--------------------------
+
+The SRAM views of the kit (release 0.3.0) do carry antenna data: every
+input pin of both macros has ``ANTENNAGATEAREA 0.20085`` on Metal2 with an
+``ANTENNAMODEL`` and ``ANTENNAMAXAREACAR`` (284 inputs of the 512x64 macro
+and 156 of the 512x32 one), so the router's antenna check and repair already
+see the nets into them and no run-time view is needed. On a rebuild of the
+clock-tree database of run 012 from the same commit, global routing and
+``check_antennas`` found 189 violating nets before repair, none of them into
+an SRAM input. In run 012 the flow repaired them with 187 diodes at global
+routing, then 320 jumpers and 7 diodes before detailed routing and 77 diodes
+after it, and its last check found no violation.
+The stricter copy of the antenna deck was not run.
+
 Restart by content
 ------------------
 
@@ -137,5 +152,5 @@ run 008 was measured on its final database with the same report.
 Not checked here
 ----------------
 
-The window densities and the deck's rules on the final layout are read by the
-whole sign-off run (run 012). The stricter antenna deck was not run.
+The window densities and the deck's rules on the final layout were read by
+the whole sign-off run (run 012).
