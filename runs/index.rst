@@ -145,3 +145,13 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 686,202 (58.4%)
      - 012_signoff.rst
+   * - 013
+     - 08bdfdd
+     - release run, clean checkout (SIGNOFF PASS with ``--release``)
+     - +1.498
+     - 0
+     - +0.056
+     - 0 on real tracks
+     - 0 (DRC deck)
+     - 686,202 (58.4%)
+     - 013_release.rst

@@ -17,14 +17,28 @@ The picture shows the signed, routed block (run 012): ten SRAMs in two
 facing columns of five rows, the lanes in the center, and each bank's read
 logic in the channels between facing rows.
 
+## Release 1.0
+
+Release 1.0 is commit `08bdfdd`. From a clean checkout of it, `make signoff
+RELEASE=1` rebuilt the block from the RTL to the filled GDS and ran the
+sign-off command with `--release`, which gave `SIGNOFF PASS barbel_rfc: 30
+passed` with every figure equal to the recorded run, and every own check
+passed (run 013, `runs/013_release.rst`). The release holds the frozen RTL
+of `eb2f279` with its testbench and model, the constraints by mode, the flow
+to the filled and signed GDS, and the scripts that build the hand-off views
+(`make views`: GDS, netlists, SPEF, SDC, LEF and Liberty), the spare-cell map
+(`make spare-map`) and the integration notes (`doc/integration.rst`). The
+released block has four lanes.
+
 ## Status
 
 The block is **signed off**. One `make signoff` from a clean checkout of
 commit `547fb29` rebuilt the block from the RTL to the filled GDS and gave
 `SIGNOFF PASS barbel_rfc: 29 passed` in all three modes and every corner, and
-every own check passed (run 012, `runs/012_signoff.rst`). The RTL is frozen
-at commit `eb2f279` (section "RTL freeze" below). Figures name the run that
-gave them (`runs/index.rst`).
+every own check passed (run 012, `runs/012_signoff.rst`). The release run of
+run 013 repeated it on commit `08bdfdd` with the release bars. The RTL is
+frozen at commit `eb2f279` (section "RTL freeze" below). The figures below
+come from run 012 and equal those of run 013 (`runs/index.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
