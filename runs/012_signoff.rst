@@ -103,7 +103,7 @@ hold at fast.
      - 686,202, 58.4%
    * - Metal2 window minimum
      - 19.87%
-     - pass (35.3% on the build of run 010)
+     - 35.3%
    * - DRC markers
      - 15, all on fill
      - 0
@@ -113,6 +113,13 @@ hold at fast.
    * - Capture and classification power, drop
      - 22.1 mW
      - 21.4 mW, 0.238% (VDD), 0.243% (VSS)
+
+The windows of the filled GDS were also measured with a short KLayout script
+on the deck's grid (800 um, stepped by 400 um), counting drawn metal and
+fill. On Metal2 to Metal5 the windows lie between 32.2% (Metal3) and 55.4%
+(Metal5), against the deck's 25 to 75%, and the lowest are all the window
+over the lanes at (800, 400) um. The script's Metal1 windows did not agree
+with its own whole-die figure, so Metal1 rests on the deck alone.
 
 The March workload draws more than in run 009 because its programs now give
 every operation slot r0, r1, w0 and w1 in eight elements over each
