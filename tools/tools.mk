@@ -34,7 +34,7 @@ $(SYNTH_DIR)/barbel_rfc.v: $(SYNTH_DIR)/inputs.stamp
 # The netlist and the constraints are handed over as the flow's own
 # synthesis results, and -o keeps the flow from making them again.
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_DIR) \
+       DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(VARIANT) \
        OPENROAD_EXE=$(LAYOUT_TOOL) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
