@@ -16,7 +16,7 @@ verdict port in a fixed slot, and every location with an uncorrectable
 codeword is logged for the host. The host reaches the configuration, the log
 and the March controller through an AHB-Lite slave on ``hclk``. The data
 organization, the gather and the classification rules are given in the
-specification (doc/specification.rst). This document gives what is seen at
+Barbel-RFC specification. This document gives what is seen at
 the ports and registers, including the outcome wherever two requests meet on
 one address or resource.
 
@@ -393,6 +393,13 @@ ERROR and has no effect. A write of 0 is an OKAY no-op.
      - BIST_FAIL
      - RO
      - OR of the ten fail flags
+   * - 9
+     - REGION_FAIL
+     - RO
+     - The running classification, or the last one, has had a location with
+       an uncorrectable codeword. Set at that location's E5 edge, held log
+       or not, and cleared by a start and by a core reset (ECO 1, section
+       8.1). Reads 0 in release 1.0
 
 3.4 GEOMETRY (0x000C) and CLASSIFY (0x0010)
 -------------------------------------------
@@ -677,3 +684,53 @@ second beat (``vd_valid`` high in both, ``vd_last`` on the second beat of
 location 511). A region takes about 1,031 cycles, which misses the throughput
 bound of four lanes. The option exists to size the block and is not
 delivered.
+
+8 Engineering changes
+=====================
+
+8.1 ECO 1, region fail flag
+---------------------------
+
+Release 1.1 adds ``STATUS.REGION_FAIL`` (bit 9) to release 1.0 and changes
+nothing else that is seen at the ports or registers. The flag is set at edge
+E5 of every location with at least one uncorrectable codeword, the edge that
+forms the location's log record, also while the log is held. For a start at
+edge ``T`` these edges lie from ``T+7`` to ``T+518``. It is cleared at the
+start edge ``T`` of every classification, from ``vd_start`` or from the
+START command, and while ``rst_core_n`` is low. A write to STATUS (bit 9 is
+read-only), CLEAR, BIST_START, LOG_RELEASE and ``ahb_hresetn`` leave it as
+it is.
+
+A core register read executes at one ``clk_core`` edge, its access edge, and
+returns the value that the register held in the cycle before that edge. The
+outcomes where a STATUS read meets a change of the flag are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - STATUS read whose access edge is the E5 edge of the first
+       uncorrectable location
+     - Returns 0. A read at any later edge of that classification returns 1
+   * - STATUS read whose access edge is a start edge ``T``
+     - Returns the flag of the previous classification. A read after ``T``
+       returns 0 until the first setting edge, at ``T+7`` or later
+   * - STATUS read during a classification
+     - Returns 1 exactly when some location whose E5 edge came before the
+       access edge had an uncorrectable codeword
+   * - Classification while the log is held
+     - The flag is set as without the hold, next to LOG_OVERRUN, while LOG
+       and LOG_COUNT keep the earlier records
+   * - Write to STATUS with bit 9 set, CLEAR, BIST_START, LOG_RELEASE
+     - The flag is unchanged
+   * - Start refused while busy (START_IGNORED)
+     - The flag is unchanged, since no classification starts
+   * - ``rst_core_n`` during a classification
+     - The flag is 0 from the reset on. A STATUS read in the first cycle
+       after the reset ends gets ERROR while the core is not yet online
+       (section 4.1), and every read answered with OKAY returns bit 9 as 0
+       until the next classification sets it
+   * - ``ahb_hresetn`` alone
+     - The flag is unchanged
