@@ -5,7 +5,11 @@
 BUILD     := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(abspath $(BUILD))/flow
-RESULTS   := $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/base
+
+# The release's layout is the flow variant base. The own checks also read
+# the ECO's variant, which only the ECO's targets write.
+VARIANT   ?= base
+RESULTS   := $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/$(VARIANT)
 
 RTL_FILES ?= $(shell cat rtl/files.f)
 
@@ -15,6 +19,7 @@ all: place check-floorplan
 
 include tools/tools.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -130,8 +135,8 @@ timing-report: finish
 # Fill, density and picture
 # ---------------------------------------------------------------------------
 
-LOGS        := $(FLOW_DIR)/logs/ihp-sg13g2/barbel_rfc/base
-REPORTS     := $(FLOW_DIR)/reports/ihp-sg13g2/barbel_rfc/base
+LOGS        := $(FLOW_DIR)/logs/ihp-sg13g2/barbel_rfc/$(VARIANT)
+REPORTS     := $(FLOW_DIR)/reports/ihp-sg13g2/barbel_rfc/$(VARIANT)
 KIT_DRC     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 FILLED_GDS  := $(RESULTS)/6_final_filled.gds
 
@@ -184,13 +189,18 @@ clean:
 
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: ci signoff-function signoff-early candidate-table
+.PHONY: ci signoff-function eco1-function signoff-early candidate-table
 candidate-table:
 	python3 scripts/gen_candidates.py --check
 
 signoff-function:
 	signoff run signoff/barbel_rfc.toml --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/function -j 8
+
+# ECO 1's patches applied to a copy, then its testbench on the patched RTL.
+# A patch that no longer applies stops the step.
+eco1-function: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_function -j 8
 
 signoff-early: place
 	signoff run signoff/barbel_rfc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j 8
@@ -200,6 +210,7 @@ ci:
 	scripts/ci_steps.sh \
 	    "candidate-table=$(MAKE) --no-print-directory candidate-table" \
 	    "signoff-function=$(MAKE) --no-print-directory signoff-function" \
+	    "eco1-function=$(MAKE) --no-print-directory eco1-function eco-source-selftest" \
 	    "bench-lanes3=$(MAKE) --no-print-directory bench-lanes3" \
 	    "place=$(MAKE) --no-print-directory place" \
 	    "check-floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest" \
@@ -224,14 +235,17 @@ doc/layout.png: picture
 # The sign-off power and drop checks run once on each workload: full-rate
 # capture followed by classification, and March on all ten SRAMs. The
 # script then reads both reports, and fails where either check did.
+SIGNOFF_CONFIG ?= signoff/barbel_rfc.toml
+SIGNOFF_OUT    ?= $(BUILD)/signoff
+
 .PHONY: power-workloads power-workloads-selftest
 power-workloads:
-	signoff run signoff/barbel_rfc.toml --only power,ir -D power_run=test=workload \
-	    --out $(BUILD)/signoff/power_capture -j 8 || true
-	signoff run signoff/barbel_rfc.toml --only power,ir -D power_run=test=march \
-	    --out $(BUILD)/signoff/power_march -j 8 || true
-	python3 scripts/peak_power.py capture=$(BUILD)/signoff/power_capture/report.json \
-	    march=$(BUILD)/signoff/power_march/report.json
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_run=test=workload \
+	    --out $(SIGNOFF_OUT)/power_capture -j 8 || true
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_run=test=march \
+	    --out $(SIGNOFF_OUT)/power_march -j 8 || true
+	python3 scripts/peak_power.py capture=$(SIGNOFF_OUT)/power_capture/report.json \
+	    march=$(SIGNOFF_OUT)/power_march/report.json
 
 # a report without its power breakdown must be refused
 power-workloads-selftest:
@@ -244,15 +258,20 @@ power-workloads-selftest:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# From a clean checkout: the layout to the filled GDS, the whole sign-off
-# run, then the project's own checks, the reports of the run record and the
-# hand-off views. Every step runs, and the summary line counts them. The
-# run renews runs/signoff.csv; with RELEASE=1 it runs the release bars
-# instead, which compare the run with the committed file.
+# From a clean checkout: the release 1.0 layout to the filled GDS and
+# ECO 1 on it, then for each of the two the whole sign-off run, the
+# project's own checks and the hand-off views, the 1.0 reports of the run
+# record too. The two chains run side by side, each in steps that all run,
+# with a summary line that counts them. The runs renew runs/signoff.csv;
+# with RELEASE=1 they run the release bars instead, which compare each run
+# with the committed file.
 SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
 
-.PHONY: signoff
-signoff: fill
+.PHONY: signoff signoff-base
+signoff: fill eco1
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-base signoff-eco1
+
+signoff-base:
 	scripts/ci_steps.sh \
 	    "signoff=signoff run signoff/barbel_rfc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/barbel_rfc -j 8" \
 	    "check-floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest" \
@@ -273,7 +292,7 @@ signoff: fill
 # never rebuilds. A missing group, cell or tie-off fails it and leaves no
 # map behind.
 SPARE_DB  = $(RESULTS)/6_final.odb
-SPARE_MAP = $(abspath $(BUILD))/spare_map.csv
+SPARE_MAP ?= $(abspath $(BUILD))/spare_map.csv
 
 .PHONY: spare-map spare-map-selftest
 spare-map:
@@ -286,7 +305,7 @@ spare-map:
 spare-map-selftest:
 	test -f $(SPARE_DB) || { echo "spare-map: $(SPARE_DB) not found"; exit 1; }
 	$(FLOW) run RUN_SCRIPT=$(abspath tests/cases/floating_spare_input.tcl) RUN_LOG_NAME_STEM=6_7_spare_map_selftest \
-	    SPARE_DB=$(SPARE_DB) SPARE_MAP=$(abspath $(BUILD))/spare_map_selftest.csv \
+	    SPARE_DB=$(SPARE_DB) SPARE_MAP=$(SPARE_MAP:.csv=_selftest.csv) \
 	    SPARE_SCRIPT=$(abspath flow/spare_map.tcl)
 
 # ---------------------------------------------------------------------------
@@ -295,7 +314,7 @@ spare-map-selftest:
 
 # The views are built from the final results where they lie, which these
 # targets never rebuild. A missing result stops them.
-VIEWS        = $(abspath $(BUILD))/views
+VIEWS       ?= $(abspath $(BUILD))/views
 VIEW_MODES   = func mbist shift
 VIEW_CORNERS = slow fast
 VIEW_INPUTS  = $(addprefix $(RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc) $(FILLED_GDS)
@@ -324,7 +343,7 @@ views:
 # Liberty, SPEF and constraints, the floorplanner for the abstract and
 # KLayout for the GDS. Every session keeps its own log, and only an exit of 0
 # with its PASS line passes.
-READBACK          = $(abspath $(BUILD))/views_readback
+READBACK         ?= $(abspath $(BUILD))/views_readback
 READBACK_THREADS  = $(or $(NUM_CORES),4)
 FINAL_TIMING      = $(REPORTS)/6_final_timing.txt
 VIEW_KIT          = $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -55,6 +55,7 @@ proc um {value} {
 }
 
 set rows {}
+set used {}
 set masters [dict create]
 set driven 0
 foreach group [lsort -integer [dict keys $groups]] {
@@ -98,6 +99,9 @@ foreach group [lsort -integer [dict keys $groups]] {
             incr driven
         }
 
+        if {$index >= 0 && $output ne ""} {
+            lappend used [format "%-14s %-18s output %s" $name $master $output]
+        }
         if {![llength $inputs]} {
             lappend rows [concat $place [list $output {} {} {} {}]]
         }
@@ -136,4 +140,8 @@ close $file
 dict for {master count} $masters {
     puts [format "spare map: %-18s %4d" $master $count]
 }
-puts "spare map: [dict size $groups] groups, $driven inputs driven, written to $map"
+# cells taken by a metal-only change drive a net
+foreach cell $used {
+    puts "spare map: in use $cell"
+}
+puts "spare map: [dict size $groups] groups, [llength $used] cells in use, $driven inputs driven, written to $map"

@@ -5,11 +5,11 @@
 include tools/checks_tools.mk
 
 BUILD       ?= build
-RESULTS     ?= $(abspath $(BUILD))/flow/results/ihp-sg13g2/barbel_rfc/base
+RESULTS     ?= $(abspath $(BUILD))/flow/results/ihp-sg13g2/barbel_rfc/$(or $(VARIANT),base)
 RTL_FILES   ?= $(shell cat rtl/files.f)
-CHECKS      := $(BUILD)/checks
+CHECKS      ?= $(BUILD)/checks
 
-BENCH_FILES := $(shell cat tb/files.f 2>/dev/null)
+BENCH_FILES ?= $(shell cat tb/files.f 2>/dev/null)
 RTL_PACKAGES = $(filter %_pkg.sv,$(RTL_FILES))
 
 NETLIST_place := $(RESULTS)/3_place.v
@@ -73,8 +73,11 @@ reset_x = mkdir -p $(2) && \
       status=$$?; grep -E '^reset-x: |^RESET X ' $(2)/reset_x.log; \
       [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $(2)/reset_x.log; }
 
+# the RTL by default, or a netlist given as RESET_X_FILES
+RESET_X_FILES ?= $(RTL_FILES)
+
 check-reset-x:
-	$(call reset_x,$(RTL_FILES),$(CHECKS)/reset_x)
+	$(call reset_x,$(RESET_X_FILES),$(CHECKS)/reset_x)
 
 # The sequencer's bitmap-valid flag loses its reset. The copy is written
 # through standard output, because patch refuses a path through the build link.

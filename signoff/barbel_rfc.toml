@@ -99,11 +99,11 @@ reason = "held from before the acknowledge rises until the request falls; the AH
 # Power
 # ---------------------------------------------------------------------------
 
-# March on all ten SRAMs is the peak workload (61.2 mW against 22.1 mW for
-# full-rate capture and classification, make power-workloads), so the drop
-# is judged at its power. The ten feed points are the chip's straps, five
-# per rail on the north and south edges (flow/power_taps.tcl writes the same
-# list).
+# March on all ten SRAMs is the peak workload (90.6 mW against 21.4 mW for
+# full-rate capture and classification in run 012), so the whole run judges
+# the drop at its power, and make power-workloads judges both. The ten feed
+# points are the chip's straps, five per rail on the north and south edges
+# (flow/power_taps.tcl writes the same list).
 [power]
 mode        = "func"
 workload    = "$power_run"
