@@ -340,8 +340,10 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind ``rfc_clock_gate``, with the
 test enable driven by ``test_mode``. They gate the repair table, the select
 and BIST program registers (by write enable), the lane pipeline (by
 classification busy) and the collars (by BIST busy). Every functional
-flip-flop is scanned. The spare flip-flops (section 10) are on no chain,
-because their inputs are tied until a metal change uses them. There are 16 chains, 15 on ``clk_core`` and one on ``hclk``,
+flip-flop is scanned. Unused spare flip-flops (section 10) are on no chain,
+because their inputs are tied, and a spare that a metal change puts to use
+is stitched into a chain by the same change (section 12.1). There are 16
+chains, 15 on ``clk_core`` and one on ``hclk``,
 stitched by location after global placement, and no chain ends on a
 synchronizer's first stage. In test mode the reset synchronizers are bypassed
 and all SRAM enables are held off.
@@ -571,28 +573,35 @@ The change is a metal-only ECO on the release 1.0 database. Two
 registers of the log already split the start of a classification by the
 hold state (``restart_q`` and ``skip_q``), so the OR of their inputs is the
 start, and the input of the record's valid register (``rec_valid_q``) is the
-location's mark. The flag's next state and the STATUS read are formed from
-six spare cells as listed below.
+location's mark. All cells of the flag and of the read come from one spare
+group, the one nearest the registers that the change reads and loads, and
+they are listed below. The mark's driver lies on the east side of the
+center, about 600 um from that group, so a spare buffer of the group nearest
+the driver carries the mark west, and the record's valid register keeps its
+short net.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 24 34 42
 
    * - Cell
      - Inputs
      - Function
+   * - BUF mark
+     - input of ``rec_valid_q``
+     - The mark, beside its driver
    * - NOR2 ``start_n``
      - inputs of ``restart_q`` and ``skip_q``
      - Low at the start edge
    * - NOR2 ``hold_n``
-     - input of ``rec_valid_q``, the flag
-     - Low where the flag is set or held
-   * - MUX2 next state
-     - select ``hold_n``, ``start_n``, tie low
-     - Flag's next state: low while ``hold_n`` is high, else ``start_n``
+     - mark, the flag
+     - Low where the location is marked or the flag set
+   * - INV, NAND2, INV
+     - ``hold_n``, ``start_n``
+     - Next state (mark or flag) and ``start_n``
    * - Scan flip-flop ``region_fail_q``
-     - next state, core reset
-     - The flag, cleared by a core reset, off the scan chains
+     - next state, core reset, scan input and enable
+     - The flag, cleared by a core reset
    * - NAND2 ``status_read_n``
      - ``execute_q``, STATUS decode
      - Low at the access edge of a STATUS read
@@ -600,9 +609,9 @@ six spare cells as listed below.
      - select ``status_read_n``, flag, release 1.0 input
      - Input of read data bit 9
 
-The spare flip-flop stays off the scan chains. Stitching it in metal would
-move the scan input of a chain flop and connect the spare's scan enable, so
-two chains would change for one flag. Its three gates and its own faults are
-then reached only by functional patterns, while the read multiplexer and its
-NAND2 lie in front of a scanned flop. The project runs no ATPG, so no fault
-coverage figure is claimed for either release.
+The flag's flip-flop is stitched into the ``clk_core`` chain link that it
+lengthens least. It takes the scan input and scan enable of the link's
+second flip-flop, which then shifts from the flag, so one chain is one
+flip-flop longer and the block stays full scan. The reset leaf and the scan
+enable are chosen among nets that can take one more load under the
+library's fanout limit of 8.

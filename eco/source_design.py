@@ -1,0 +1,33 @@
+# ---------------------------------------------------------------------------
+# source_design.py    design.json of the patched source copy
+# ---------------------------------------------------------------------------
+"""Writes design.json for a patched copy of rtl/, model/ and tb/.
+
+python3 eco/source_design.py design.json COPY > COPY/design.json
+"""
+
+import json
+import sys
+
+COPIED = ("rtl/", "model/", "tb/")
+
+
+def moved(path, copy):
+    return f"{copy}/{path}" if path.startswith(COPIED) else path
+
+
+def main():
+    design_file, copy = sys.argv[1], sys.argv[2].rstrip("/")
+    with open(design_file) as handle:
+        design = json.load(handle)
+
+    design["files"] = [moved(path, copy) for path in design["files"]]
+    design["bench"]["files"] = [moved(path, copy) for path in design["bench"]["files"]]
+    design["model"] = moved(design["model"], copy)
+
+    json.dump(design, sys.stdout, indent=2)
+    sys.stdout.write("\n")
+
+
+if __name__ == "__main__":
+    main()
