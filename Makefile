@@ -262,14 +262,21 @@ power-workloads-selftest:
 # ECO 1 on it, then for each of the two the whole sign-off run, the
 # project's own checks and the hand-off views, the 1.0 reports of the run
 # record too. The two chains run side by side, each in steps that all run,
-# with a summary line that counts them. The runs renew runs/signoff.csv;
+# with a summary line that counts them, and each writes its own log. Each
+# chain is a make of its own without parallel jobs, because its steps run
+# targets that must follow one another. The runs renew runs/signoff.csv;
 # with RELEASE=1 they run the release bars instead, which compare each run
 # with the committed file.
 SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
 
 .PHONY: signoff signoff-base
 signoff: fill eco1
-	$(MAKE) --no-print-directory -j2 --output-sync=recurse signoff-base signoff-eco1
+	@echo "signoff: release 1.0 in $(BUILD)/signoff_base.log, ECO 1 in $(BUILD)/signoff_eco1.log"
+	$(MAKE) --no-print-directory signoff-base > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff_eco1.log 2>&1; eco=$$?; \
+	wait $$base; base=$$?; \
+	grep -E "^(===|ci:|SIGNOFF)" $(BUILD)/signoff_base.log $(BUILD)/signoff_eco1.log; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
 signoff-base:
 	scripts/ci_steps.sh \

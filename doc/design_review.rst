@@ -12,7 +12,9 @@ Barbel-RFC design review
 The plan was reviewed against the requirements by reading only, before any
 design work, and a second reading later added the S rows. The G rows come
 from a review of the power grid and fill section after the grid and the fill
-were changed. Each finding is
+were changed. The E rows come from a review of ECO 1 (specification,
+section 12.1) and of its spare cells, made against the requirements by a
+reader who had no part in the change. Each finding is
 listed below with its failing case, its severity, the fix now in the
 specification and the testbench run or flow run that covers it. Bench runs are
 named by their plusargs (tb/README.rst).
@@ -170,3 +172,35 @@ named by their plusargs (tb/README.rst).
      - low
      - Section 7.4 exempts the spare flip-flops
      - ``make check-scan`` (chains of functional flops)
+   * - E1
+     - The first ECO script left the flag's spare flip-flop on no chain, so
+       release 1.1 would no longer be full scan, and the reason given (two
+       chains would change) was wrong: stitching changes one chain
+     - medium
+     - The script stitches the flag into the ``clk_core`` chain link that
+       it lengthens least, with that link's scan enable, so chain 6 holds
+       378 flip-flops and no flip-flop is off the chains
+     - ``make check-scan SCAN_STAGE=final`` on the ECO netlist, sign-off
+       ``slack`` in ``shift``
+   * - E2
+     - The first script took each cell from whichever group was nearest,
+       so the read multiplexer came from a second group: the status select
+       net ran 365 um, the flag 381 um, read data bit 9 detoured 401 um, and
+       the register file lost the free MUX2 of both groups. The mark net
+       grew to 833 um on a NOR2B of size 1 (1.47 ns slew at slow)
+     - low
+     - The script chooses one group that holds every cell of the change and
+       then its cells. The next state is built from two inverters and a
+       NAND2, so the group's MUX2 serves the read. A spare buffer of the
+       group nearest the mark's driver carries the mark, and the record's
+       valid register keeps its short net
+     - ``make eco1`` log of connections, sign-off ``slack`` and
+       ``electrical`` on the ECO layout
+   * - E3
+     - The integration notes still said that spare flip-flops are held in
+       reset by their tie, and the specification still gave tied inputs as
+       the only reason for unscanned spares
+     - low
+     - The specification (sections 7.4 and 12.1) and the integration notes
+       (sections 6.1, 9 and 11) describe release 1.1
+     - Document reading

@@ -65,7 +65,11 @@ eco-route: finish
 eco-finish: eco-route
 	test -f $(ECO_RESULTS)/6_final.gds -a $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/6_1_fill.odb || \
 	    $(ECO_FLOW) do-6_report do-gds
+	cmp -s $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc || cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
+# The release's own file rules name the same files when the own checks run
+# on the ECO's variant, so these stand only beside the release's.
+ifneq ($(VARIANT),$(ECO_NAME))
 $(ECO_RESULTS)/fill.stamp: FORCE
 	$(call stamp,$@,flow/density_fill.py,$(ECO_FILLED))
 
@@ -74,6 +78,8 @@ $(ECO_FILLED): $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/fill.stamp
 	    > $(ECO_LOGS)/6_2_density_fill.log 2>&1 \
 	    || (tail -20 $(ECO_LOGS)/6_2_density_fill.log; exit 1)
 	grep "density fill:" $(ECO_LOGS)/6_2_density_fill.log
+
+endif
 
 eco-fill: eco-finish $(ECO_FILLED)
 
@@ -92,6 +98,23 @@ ECO_CHECK = $(MAKE) --no-print-directory VARIANT=$(ECO_NAME) \
             SPARE_MAP=$(abspath $(ECO_DIR))/spare_map.csv \
             RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_TB_FILES)"
 
+# timing of the final ECO layout on its extracted parasitics, which the
+# views' read-back compares with
+.PHONY: eco1-timing-report
+eco1-timing-report:
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=6_4_timing_report \
+	    TIMING_DB=$(ECO_RESULTS)/6_final.odb TIMING_SPEF=$(ECO_RESULTS)/6_final.spef TIMING_STEM=6_final_timing
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_5_clock_report \
+	    CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef
+
+# hand-off views and spare map of release 1.1
+.PHONY: eco1-views eco1-spare-map
+eco1-views: eco1-timing-report
+	$(ECO_CHECK) views views-readback
+
+eco1-spare-map:
+	$(ECO_CHECK) spare-map
+
 .PHONY: signoff-eco1
 signoff-eco1:
 	scripts/ci_steps.sh \
@@ -101,8 +124,8 @@ signoff-eco1:
 	    "eco1-check-bist-netlist=$(ECO_CHECK) check-bist-netlist BIST_STAGE=final" \
 	    "eco1-power-workloads=$(ECO_CHECK) power-workloads" \
 	    "eco1-density=$(ECO_CHECK) density" \
-	    "eco1-spare-map=$(ECO_CHECK) spare-map" \
-	    "eco1-views=$(ECO_CHECK) views views-readback" \
+	    "eco1-spare-map=$(MAKE) --no-print-directory eco1-spare-map" \
+	    "eco1-views=$(MAKE) --no-print-directory eco1-views" \
 	    "eco1-mutants=$(MAKE) --no-print-directory eco-mutants" \
 	    "eco1-source-selftest=$(MAKE) --no-print-directory eco-source-selftest"
 
@@ -162,7 +185,7 @@ eco-source-selftest:
 # diode only on the layers below the one being judged. The copy is written
 # into the build folder at run time and never kept in the project.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_DIR   := $(ECO_DIR)/antenna_strict
+ANTENNA_DIR   := $(abspath $(ECO_DIR))/antenna_strict
 
 .PHONY: antenna-strict antenna-strict-selftest
 antenna-strict:

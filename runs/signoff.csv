@@ -15,3 +15,19 @@ barbel_rfc,setup_slack_ns,1.49848
 barbel_rfc,synth_cells,31924
 barbel_rfc,timed_endpoints,43248
 barbel_rfc,wire_length_um,5.01518e+06
+barbel_rfc-eco1,bench_lanes,4
+barbel_rfc-eco1,bench_region_cycles,519
+barbel_rfc-eco1,cell_area_um2,686202
+barbel_rfc-eco1,core_area_um2,3.62511e+06
+barbel_rfc-eco1,die_area_um2,3.79215e+06
+barbel_rfc-eco1,excepted_endpoints,3568
+barbel_rfc-eco1,exceptions,14
+barbel_rfc-eco1,hold_slack_ns,0.055657
+barbel_rfc-eco1,max_delays_ns,48.7
+barbel_rfc-eco1,period_ns,8.7
+barbel_rfc-eco1,power_mw,90.6092
+barbel_rfc-eco1,region_overhead_cycles,7
+barbel_rfc-eco1,setup_slack_ns,1.46042
+barbel_rfc-eco1,synth_cells,31723
+barbel_rfc-eco1,timed_endpoints,43257
+barbel_rfc-eco1,wire_length_um,5.01691e+06
