@@ -14,7 +14,7 @@ RESULTS   := $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/$(VARIANT)
 RTL_FILES ?= $(shell cat rtl/files.f)
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-selftest clean
-.PHONY: cts clock-report grt route eco finish timing-report fill density picture layout
+.PHONY: cts clock-report grt route eco finish timing-report fill density density-check picture layout
 all: place check-floorplan
 
 include tools/tools.mk
@@ -154,7 +154,11 @@ $(FILLED_GDS): $(RESULTS)/6_final.def $(RESULTS)/fill.stamp
 fill: finish $(FILLED_GDS)
 
 # the kit's density rules on the filled GDS; any broken rule fails
-density: fill
+density: fill density-check
+
+# the same on a filled GDS where it lies, never rebuilt here
+density-check:
+	test -f $(FILLED_GDS) || { echo "density: $(FILLED_GDS) not found"; exit 1; }
 	rm -rf $(REPORTS)/density
 	mkdir -p $(REPORTS)/density
 	TMPDIR=/tmp python3 $(KIT_DRC) --path=$(FILLED_GDS) --topcell=barbel_rfc --density_only \

@@ -91,7 +91,9 @@ eco1: eco-synth eco-fill
 # ---------------------------------------------------------------------------
 
 # The release's own checks, pointed at the ECO's layout, patched sources
-# and folders of its own
+# and folders of its own. Only targets that read results where they lie
+# may run so, since a target that builds would run the release's flow into
+# the ECO's variant.
 ECO_CHECK = $(MAKE) --no-print-directory VARIANT=$(ECO_NAME) \
             SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_DIR)/signoff CHECKS=$(ECO_DIR)/checks \
             VIEWS=$(abspath $(ECO_DIR))/views READBACK=$(abspath $(ECO_DIR))/views_readback \
@@ -123,7 +125,7 @@ signoff-eco1:
 	    "eco1-check-reset-x=$(ECO_CHECK) check-reset-x RESET_X_FILES=$(ECO_RESULTS)/6_final.v" \
 	    "eco1-check-bist-netlist=$(ECO_CHECK) check-bist-netlist BIST_STAGE=final" \
 	    "eco1-power-workloads=$(ECO_CHECK) power-workloads" \
-	    "eco1-density=$(ECO_CHECK) density" \
+	    "eco1-density=$(ECO_CHECK) density-check" \
 	    "eco1-spare-map=$(MAKE) --no-print-directory eco1-spare-map" \
 	    "eco1-views=$(MAKE) --no-print-directory eco1-views" \
 	    "eco1-mutants=$(MAKE) --no-print-directory eco-mutants" \
