@@ -15,9 +15,12 @@ level named ``barbel_rfc`` with ten SRAMs and about 32,000 cells
 DEF, a netlist and one SDC for each timing mode. The block runs ``clk_core``
 at 115 MHz and ``hclk`` at 50 MHz, and the slow corner is 1.08 V and 125 C,
 the fast one 1.32 V and -40 C. The clock arrivals of section 3.2 and the
-power figures of section 7.2 are those of the signed run (run 012). The pin
-stretches and the scan chains were measured in run 008, and neither has
-changed since.
+power figures of section 7.2 are those of the signed run of release 1.0 (run
+012). The pin stretches and the scan chains were measured in run 008, and
+neither has changed since but for one flip-flop of release 1.1. Release 1.1
+is release 1.0 with ECO 1, a metal-only change from the spare cells that
+adds ``STATUS.REGION_FAIL``. Its base layers, pins and outline are those of
+1.0, and section 11 gives what it changed.
 
 2 Pins
 ======
@@ -311,7 +314,9 @@ Every functional flip-flop is scanned. Chain ``n`` runs from ``scan_in[n]``
 to ``scan_out[n]``. Chains 0 to 14 shift on ``clk_core`` and hold 376 or 377
 flip-flops each, and chain 15 shifts on ``hclk`` and holds 97, which makes
 5,748 in all on the final netlist of run 008, as
-``make check-scan SCAN_STAGE=final`` reports them. Shift needs
+``make check-scan SCAN_STAGE=final`` reports them. In release 1.1 chain 6
+holds 378 flip-flops, the flag of ECO 1 among them, and the chains hold
+5,749. Shift needs
 ``test_mode`` and ``scan_en`` high, which open the clock gates, bypass the
 reset synchronizers and hold every SRAM enable off. The chains are stitched
 by location after global placement, and their order changes with every
@@ -481,8 +486,9 @@ Spare groups are placed so that every logic instance lies within 200 um
 two NAND2, two NOR2, two inverters, a MUX2, a buffer and two scan
 flip-flops. Every
 input but a clock is tied low by the group's own ``sg13g2_tielo``. The
-flip-flops are clocked by the ``clk_core`` tree, held in reset by their tied
-``RESET_B`` and kept off the scan chains. ``make spare-map`` reads the final
+flip-flops are clocked by the ``clk_core`` tree, and an unused one is held
+in reset by its tied ``RESET_B`` and kept off the scan chains. Release 1.1
+uses nine spare cells (section 11). ``make spare-map`` reads the final
 database and writes ``build/spare_map.csv``, with one row for each input pin
 of a spare cell and one for each tie cell. A row gives the group, the cell
 (``spare_<group>_<index>`` or ``spare_<group>_tie``) and its master, the
@@ -501,14 +507,17 @@ buffers, 150 flip-flops and 75 tie cells), with 1,800 inputs in all.
 A metal-only change uses the spares as they are placed, and keeps every
 base layer. The steps are listed below.
 
-#. Pick free cells (empty ``output_net``) from the group nearest the logic
-   to be changed.
+#. Pick the group nearest the logic to be changed that holds every cell
+   of the change, and take free cells (empty ``output_net``) from it. A
+   long net gets a spare buffer from the group nearest its driver.
 #. In the routed database, clear the cell's do-not-touch flag (set on the
    combinational spares, which the database then refuses to disconnect),
    take the inputs to be used off the tie net, and connect them and the
    output to the nets of the change. Unused inputs stay tied. A spare
-   flip-flop also needs ``RESET_B`` moved from the tie to a reset net, and
-   it stays off the scan chains.
+   flip-flop also needs ``RESET_B`` moved from the tie to a reset leaf, and
+   it is stitched into the nearest link of a chain of its clock, with that
+   link's scan enable. A net that gains a load must stay within the
+   library's fanout limit of 8.
 #. Remove the wires of every touched net, and route those nets again with
    incremental global routing followed by detailed routing.
 #. Rebuild the final views and fill, run the sign-off again, and write the
@@ -539,7 +548,8 @@ Barbel-RFC flow, section 1).
    * - ``make clock-report``, ``make timing-report``
      - Insertion delay, SRAM lead and timing of each stage
    * - ``make signoff``
-     - The filled GDS, the whole sign-off run and every own check
+     - Releases 1.0 and 1.1 to their filled GDS, and for each the whole
+       sign-off run and every own check
    * - ``make density``
      - The kit's density rules on the filled GDS
    * - ``make power-workloads``
@@ -549,4 +559,112 @@ Barbel-RFC flow, section 1).
    * - ``make spare-map``
      - The spare-cell map of section 9
    * - ``make views``
-     - The hand-off SDC of each mode
+     - The hand-off views of release 1.0 in ``build/views``
+   * - ``make eco1``
+     - Release 1.1: the patched sources, their synthesis, ECO 1 on the
+       final 1.0 database and the filled GDS in
+       ``build/flow/results/ihp-sg13g2/barbel_rfc/eco1``
+   * - ``make eco1-views``, ``make eco1-spare-map``
+     - The hand-off views of release 1.1 in ``build/eco1/views``, and its
+       spare-cell map in ``build/eco1/spare_map.csv``
+
+11 Engineering changes
+======================
+
+11.1 ECO 1, region fail flag
+----------------------------
+
+Release 1.1 adds ``STATUS.REGION_FAIL`` (bit 9), set by every location with
+an uncorrectable codeword, held log or not, and cleared by each start and by
+a core reset (Barbel-RFC interface, section 8.1). Nothing else at the ports
+or registers changes. The change was made in metal alone on the final
+database of release 1.0: no cell was added, removed, moved or resized, the
+base layers, pins and outline are those of 1.0, and only Metal1 to Metal5
+and their vias changed (sign-off ``frozen`` check, run 014). The spare cells
+that it uses are listed below. The flip-flop is stitched into chain 6
+between ``u_log_collar.fail_data_q[38]`` and ``u_sequencer.lane_enable_q``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 22 40
+
+   * - Cell
+     - Master
+     - Place (um)
+     - Output net
+   * - ``spare_41_7``
+     - ``sg13g2_buf_1``
+     - 1641.6, 1287.1
+     - ``eco1_mark``
+   * - ``spare_26_2``
+     - ``sg13g2_nor2_1``
+     - 1102.1, 1105.7
+     - ``eco1_start_n``
+   * - ``spare_26_3``
+     - ``sg13g2_nor2_1``
+     - 1095.8, 1105.7
+     - ``eco1_hold_n``
+   * - ``spare_26_4``
+     - ``sg13g2_inv_1``
+     - 1093.7, 1101.9
+     - ``eco1_mark_or_flag``
+   * - ``spare_26_0``
+     - ``sg13g2_nand2_1``
+     - 1095.4, 1101.9
+     - ``eco1_region_fail_next_n``
+   * - ``spare_26_5``
+     - ``sg13g2_inv_1``
+     - 1105.7, 1105.7
+     - ``eco1_region_fail_next``
+   * - ``spare_26_8``
+     - ``sg13g2_sdfrbpq_1``
+     - 1104.7, 1101.9
+     - ``u_regs.region_fail_q``
+   * - ``spare_26_1``
+     - ``sg13g2_nand2_1``
+     - 1104.0, 1105.7
+     - ``eco1_status_read_n``
+   * - ``spare_26_6``
+     - ``sg13g2_mux2_1``
+     - 1092.5, 1105.7
+     - ``eco1_read_data_9_next``
+
+Group 26 is now left with its buffer and one flip-flop, and group 41 with
+every cell but its buffer. The figures at the ports and the power of release
+1.1 are compared with those of release 1.0 below. Sign-off slack is the
+worst over all modes, setup at slow and hold at fast. The clock tree's
+cells and sinks are unchanged. ``vd_start`` now also reaches the flag's
+flip-flop through the start logic of the log, and that path is the worst
+setup path of ``func`` at the typical corner (+2.699 ns), while the block's
+worst at slow lies elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 012)
+     - Release 1.1 (run 014)
+   * - Setup slack (ns)
+     - +1.498
+     - +1.460
+   * - Hold slack (ns)
+     - +0.056
+     - +0.056
+   * - March power (mW)
+     - 90.6
+     - 90.6
+   * - Capture and classification power (mW)
+     - 21.4
+     - 21.4
+   * - Static drop at March power, VDD and VSS (%)
+     - 0.805, 0.757
+     - 0.805, 0.757
+   * - DRC, LVS and antenna on the filled GDS
+     - clean
+     - clean
+
+Setup is 38 ps lower because the STATUS decode register
+(``u_regs.decode_q[20]``) now also drives the read select's NAND2 in group
+26, about 100 um away, and its worst path to read data bit 7 carries the
+longer net. The kit's stricter antenna deck found no marker on the filled GDS
+of release 1.1 (run 014).

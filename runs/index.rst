@@ -155,3 +155,13 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 686,202 (58.4%)
      - 013_release.rst
+   * - 014
+     - 468bf1b
+     - ECO 1 on release 1.0, recording sign-off (SIGNOFF PASS barbel_rfc-eco1)
+     - +1.460
+     - 0
+     - +0.056
+     - 0 on real tracks
+     - 0 (DRC deck)
+     - 686,202 (58.4%)
+     - 014_eco1.rst
