@@ -612,6 +612,9 @@ short net.
 The flag's flip-flop is stitched into the ``clk_core`` chain link that it
 lengthens least. It takes the scan input and scan enable of the link's
 second flip-flop, which then shifts from the flag, so one chain is one
-flip-flop longer and the block stays full scan. The reset leaf and the scan
+flip-flop longer and the block stays full scan. The flag's faults are then
+controlled and observed through the chain like those of every other
+flip-flop. The project runs no ATPG, so no fault coverage figure is given
+for either release. The reset leaf and the scan
 enable are chosen among nets that can take one more load under the
 library's fanout limit of 8.
