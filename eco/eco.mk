@@ -93,12 +93,16 @@ eco1: eco-synth eco-fill
 # The release's own checks, pointed at the ECO's layout, patched sources
 # and folders of its own. Only targets that read results where they lie
 # may run so, since a target that builds would run the release's flow into
-# the ECO's variant.
+# the ECO's variant. The patched sources replace the release's in that make.
 ECO_CHECK = $(MAKE) --no-print-directory VARIANT=$(ECO_NAME) \
             SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_DIR)/signoff CHECKS=$(ECO_DIR)/checks \
             VIEWS=$(abspath $(ECO_DIR))/views READBACK=$(abspath $(ECO_DIR))/views_readback \
-            SPARE_MAP=$(abspath $(ECO_DIR))/spare_map.csv \
-            RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_TB_FILES)"
+            SPARE_MAP=$(abspath $(ECO_DIR))/spare_map.csv
+
+ifeq ($(VARIANT),$(ECO_NAME))
+RTL_FILES   := $(ECO_RTL_FILES)
+BENCH_FILES := $(ECO_TB_FILES)
+endif
 
 # timing of the final ECO layout on its extracted parasitics, which the
 # views' read-back compares with
@@ -108,6 +112,23 @@ eco1-timing-report:
 	    TIMING_DB=$(ECO_RESULTS)/6_final.odb TIMING_SPEF=$(ECO_RESULTS)/6_final.spef TIMING_STEM=6_final_timing
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_5_clock_report \
 	    CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef
+
+# own checks of release 1.1, the four-state reset check on its netlist
+.PHONY: eco1-check-scan eco1-check-reset-x eco1-check-bist-netlist eco1-power-workloads eco1-density
+eco1-check-scan:
+	$(ECO_CHECK) check-scan SCAN_STAGE=final
+
+eco1-check-reset-x:
+	$(ECO_CHECK) check-reset-x RESET_X_FILES=$(ECO_RESULTS)/6_final.v
+
+eco1-check-bist-netlist:
+	$(ECO_CHECK) check-bist-netlist BIST_STAGE=final
+
+eco1-power-workloads:
+	$(ECO_CHECK) power-workloads
+
+eco1-density:
+	$(ECO_CHECK) density-check
 
 # hand-off views and spare map of release 1.1
 .PHONY: eco1-views eco1-spare-map
@@ -121,11 +142,11 @@ eco1-spare-map:
 signoff-eco1:
 	scripts/ci_steps.sh \
 	    "signoff-eco1=signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/barbel_rfc_eco1 -j 8" \
-	    "eco1-check-scan=$(ECO_CHECK) check-scan SCAN_STAGE=final" \
-	    "eco1-check-reset-x=$(ECO_CHECK) check-reset-x RESET_X_FILES=$(ECO_RESULTS)/6_final.v" \
-	    "eco1-check-bist-netlist=$(ECO_CHECK) check-bist-netlist BIST_STAGE=final" \
-	    "eco1-power-workloads=$(ECO_CHECK) power-workloads" \
-	    "eco1-density=$(ECO_CHECK) density-check" \
+	    "eco1-check-scan=$(MAKE) --no-print-directory eco1-check-scan" \
+	    "eco1-check-reset-x=$(MAKE) --no-print-directory eco1-check-reset-x" \
+	    "eco1-check-bist-netlist=$(MAKE) --no-print-directory eco1-check-bist-netlist" \
+	    "eco1-power-workloads=$(MAKE) --no-print-directory eco1-power-workloads" \
+	    "eco1-density=$(MAKE) --no-print-directory eco1-density" \
 	    "eco1-spare-map=$(MAKE) --no-print-directory eco1-spare-map" \
 	    "eco1-views=$(MAKE) --no-print-directory eco1-views" \
 	    "eco1-mutants=$(MAKE) --no-print-directory eco-mutants" \
