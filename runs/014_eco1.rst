@@ -88,7 +88,9 @@ same folder and emptied it, so the lines are taken from the run's log.
    SIGNOFF PASS barbel_rfc-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The ``frozen`` check compared the ECO's DEF with the final 1.0 DEF. Its
-figures are listed below.
+items are listed below. The figures line comes from run 015, whose ECO DEF
+is byte for byte that of this run, because the emptied folder lost this
+run's figures.
 
 .. code-block:: text
 
@@ -97,7 +99,7 @@ figures are listed below.
    pass pins: 0 changes            pass layer/TopMetal1: 0 changes
    pass pin_order: 0 changes       pass layer/TopVia2: 0 changes
    pass outline: 0 changes         pass layer/TopMetal2: 0 changes
-   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=16
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=21
 
 The run took 40 minutes and at most 11.3 GB. The own checks on the ECO's
 layout and netlist gave the results below.
@@ -119,7 +121,7 @@ release's ``density`` target, whose prerequisites rebuilt the 1.0 flow into
 the ECO's variant and refilled that GDS, so it read a layout without the
 change. The target was split, the ECO's chain now runs ``density-check``
 on its GDS where it lies, and the variant was rebuilt with ``make eco1``.
-Run 015 checks density on the ECO's GDS.
+Run 016 checks density on the ECO's GDS.
 
 Before and after
 ----------------

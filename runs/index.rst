@@ -165,3 +165,23 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 686,202 (58.4%)
      - 014_eco1.rst
+   * - 015
+     - 78e0249
+     - first release run of 1.1, clean checkout (both SIGNOFF PASS, ECO's own checks split by quoting)
+     - +1.460
+     - 0
+     - +0.056
+     - 0 on real tracks
+     - 0 (DRC deck)
+     - 686,202 (58.4%)
+     - 015_release_1_1_first.rst
+   * - 016
+     - 35d09f0
+     - release run of 1.1, clean checkout (SIGNOFF PASS with ``--release`` for 1.0 and 1.1)
+     - +1.460
+     - 0
+     - +0.056
+     - 0 on real tracks
+     - 0 (DRC deck)
+     - 686,202 (58.4%)
+     - 016_release_1_1.rst

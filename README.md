@@ -13,65 +13,80 @@ ten SRAMs through their BIST ports.
 
 ![Signed layout](doc/layout.png)
 
-The picture shows the signed, routed block (run 012): ten SRAMs in two
-facing columns of five rows, the lanes in the center, and each bank's read
-logic in the channels between facing rows.
+The picture shows the signed, routed block of release 1.0 (run 012): ten
+SRAMs in two facing columns of five rows, the lanes in the center, and each
+bank's read logic in the channels between facing rows. Release 1.1 changes
+only a few wires of it.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `08bdfdd`. From a clean checkout of it, `make signoff
-RELEASE=1` rebuilt the block from the RTL to the filled GDS and ran the
-sign-off command with `--release`, which gave `SIGNOFF PASS barbel_rfc: 30
-passed` with every figure equal to the recorded run, and every own check
-passed (run 013, `runs/013_release.rst`). The release holds the frozen RTL
-of `eb2f279` with its testbench and model, the constraints by mode, the flow
-to the filled and signed GDS, and the scripts that build the hand-off views
-(`make views`: GDS, netlists, SPEF, SDC, LEF and Liberty), the spare-cell map
-(`make spare-map`) and the integration notes (`doc/integration.rst`). The
-released block has four lanes.
+Release 1.1 is release 1.0 with ECO 1, which adds the read-only flag
+`STATUS.REGION_FAIL` (bit 9), set by every location with an uncorrectable
+codeword, also under a held log (Barbel-RFC specification, section 12.1).
+It was made in metal alone on the signed 1.0 database from nine spare cells,
+with no cell added, removed, moved or resized, and only Metal1 to Metal5 and
+their vias changed. Release 1.1 is commit `35d09f0` (tag `v1.1`). From a clean
+checkout of it, `make signoff RELEASE=1` rebuilt release 1.0, applied ECO 1
+and ran the sign-off command with `--release` on both configurations, which
+gave `SIGNOFF PASS barbel_rfc: 30 passed` and `SIGNOFF PASS barbel_rfc-eco1:
+31 passed`, and every own check passed on both (run 016,
+`runs/016_release_1_1.rst`). The recording run of
+ECO 1 is run 014 (`runs/014_eco1.rst`).
+
+Release 1.0 is commit `08bdfdd` (run 013, `runs/013_release.rst`). Its RTL,
+model and testbench stay as they are, so that `make` rebuilds the 1.0
+database. ECO 1 lives in `eco/`: the RTL, model and testbench changes as
+patches that `make` applies to a copy under `build/eco1/src`, and the script
+that changes the 1.0 database.
+
+| Release | Built by | Sign-off configuration | Hand-off views |
+|---|---|---|---|
+| 1.0 | `make fill`, then `make views` | `signoff/barbel_rfc.toml` | `build/views/` |
+| 1.1 | `make eco1`, then `make eco1-views` | `signoff/barbel_rfc_eco1.toml` | `build/eco1/views/` |
+
+`make signoff` builds both and runs both sign-offs with every own check.
 
 ## Status
 
-The block is **signed off**. One `make signoff` from a clean checkout of
-commit `547fb29` rebuilt the block from the RTL to the filled GDS and gave
-`SIGNOFF PASS barbel_rfc: 29 passed` in all three modes and every corner, and
-every own check passed (run 012, `runs/012_signoff.rst`). The release run of
-run 013 repeated it on commit `08bdfdd` with the release bars. The RTL is
-frozen at commit `eb2f279` (section "RTL freeze" below). The figures below
-come from run 012 and equal those of run 013 (`runs/index.rst`).
+Releases 1.0 and 1.1 are **signed off**. The figures below come from run
+016, the release run of 1.1 from a clean checkout of `35d09f0`, and equal
+those of the recording runs 012 (1.0) and 014 (1.1).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | 1.0 | 1.1 |
 |---|---|---|---|
-| Planned size | about 32,000 cells (ceiling 64,000) | 31,924 cells, `LANES = 4` | 012 |
-| Outline | 3:2, die area at most 3,792,150 um2 | 2,385 x 1,590 um (3,792,150 um2) | 012 |
-| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.498 ns, TNS 0 | 012 |
-| Hold, every mode and corner, 50 ps | >= 0 | +0.056 ns (fast) | 012 |
-| Recovery and removal | >= 0 | every mode and corner | 012 |
-| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 012 |
-| Region cycles | at most 2048 / LANES + 8 = 520 | 519 (`FIGURE region_cycles`) | 012 |
-| Starting utilization | 56% | 56.2% after synthesis and scan, 58.4% routed | 005, 012 |
-| Static IR drop | 1.6% at the peak workload's power | 0.805% at 90.6 mW (March) | 012 |
-| Peak power | larger of two workloads | March 90.6 mW | 012 |
-| Spare cells | every logic instance within 200 um of a group | 75 groups, floorplan check passes | 012 |
-| Scan | 16 chains, every functional flop | 16 chains hold 5,748 of 5,748 flops, shift simulation passes on the routed netlist | 012 |
-| Testbench | every run passes | 12 of 12 runs on RTL and on both netlists | 012 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | 012 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 012 |
-| DRC, LVS, antenna on the filled GDS | clean | clean, with every density window met | 012 |
+| Planned size | about 32,000 cells (ceiling 64,000) | 31,924 cells, `LANES = 4` | same layout, 9 spare cells in use |
+| Outline | 3:2, die area at most 3,792,150 um2 | 2,385 x 1,590 um | same |
+| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.498 ns, TNS 0 | +1.460 ns, TNS 0 |
+| Hold, every mode and corner, 50 ps | >= 0 | +0.056 ns (fast) | +0.056 ns (fast) |
+| Recovery and removal | >= 0 | every mode and corner | every mode and corner |
+| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 5 cycles |
+| Region cycles | at most 2048 / LANES + 8 = 520 | 519 | 519 |
+| Starting utilization | 56% | 56.2% after synthesis and scan, 58.4% routed | same |
+| Static IR drop | 1.6% at the peak workload's power | 0.805% at 90.6 mW (March) | 0.805% at 90.6 mW |
+| Peak power | larger of two workloads | March 90.6 mW | March 90.6 mW |
+| Spare cells | every logic instance within 200 um of a group | 75 groups | 75 groups, 9 cells used by ECO 1 |
+| Scan | 16 chains, every functional flop | 5,748 of 5,748 flops, shift passes | 5,749 of 5,749, shift passes |
+| Testbench | every run passes | 12 of 12 on RTL and both netlists | 12 of 12, with REGION_FAIL checks |
+| Coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20, and 12 of 12 in the new logic |
+| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0 (21 nets rerouted) |
+| DRC, LVS, antenna on the filled GDS | clean | clean, density met | clean, density met, stricter antenna deck 0 markers |
 
 What is closed: the specification, the interface document and the review
 table; the reference model, the RTL of every unit and the testbench; the
 flow from synthesis through scan, reset trees, clock trees, routing, the ECO
-stage and fill to a GDS; the whole sign-off run; the own scan, four-state
-reset, netlist March, floorplan, density, peak-power and spare-map checks;
-and the hand-off views with their read-back (`make views`, run 011).
+stage and fill to a GDS; ECO 1 with its patches, its metal-only script and
+its sign-off; the whole sign-off run of both releases; the own scan,
+four-state reset, netlist March, floorplan, density, peak-power and
+spare-map checks; and the hand-off views of both releases with their
+read-back.
 
 What is open: the three-lane build, a sizing option, misses its throughput
 bound by design (1,031 cycles a region against 690) and stands as an open row
 in `signoff/pending`. The released block has four lanes. Control mutants 90,
-106 and 108 survive and change no port. The stricter antenna deck of the
-kit's closing notes was not run. The block has a single level, so flat
-timing across a hierarchy does not apply.
+106 and 108 survive and change no port. No ATPG is run, so no fault coverage
+is claimed. Glitch power is not counted. The block has a single level, so
+flat timing across a hierarchy does not apply.
 
 ### RTL freeze
 
@@ -86,12 +101,15 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the scan and reset checks |
+| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, and the scan and reset checks |
 | `make place` | Synthesis, scan, floorplan, power grid, placement and reset trees |
 | `make fill` | Clock trees, routing, the ECO stage, finishing and the filled GDS |
-| `make signoff` | The filled GDS, the whole sign-off run with `--record`, every own check, the reports and the hand-off views; `RELEASE=1` runs the release bars instead |
-| `make views` | The hand-off views in `build/views/` (GDS, netlists, SPEF, SDC, LEF, Liberty), and `make views-readback` reads them back |
-| `make spare-map` | The spare-cell map in `build/spare_map.csv` |
+| `make signoff` | Both releases to their filled GDS, then side by side for each the whole sign-off run with `--record`, every own check and the hand-off views (logs in `build/signoff_base.log` and `build/signoff_eco1.log`); `RELEASE=1` runs the release bars instead |
+| `make views` | The hand-off views of 1.0 in `build/views/` (GDS, netlists, SPEF, SDC, LEF, Liberty), and `make views-readback` reads them back |
+| `make spare-map` | The spare-cell map of 1.0 in `build/spare_map.csv` |
+| `make eco1` | Release 1.1: the patched sources, their synthesis, ECO 1 on the final 1.0 database, and its filled GDS |
+| `make eco1-views`, `make eco1-spare-map` | The hand-off views of 1.1 with their read-back, and its spare-cell map with the cells in use |
+| `make eco-mutants`, `make antenna-strict` | Mutants of the new logic, and the kit's stricter antenna deck on the filled GDS of 1.1 |
 | `make power-workloads` | Power and drop of both peak workloads, naming the peak |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-scan`, `make check-reset-x`, `make check-bist-netlist` | The project's own netlist and reset simulations |
@@ -113,7 +131,8 @@ equivalence tools, their versions and which one runs each step are listed in
 | `rtl/` | RTL, one module per file (`rtl/files.f`) |
 | `model/`, `tb/` | Reference model and the self-checking testbench |
 | `constraints/` | SDC for `func`, `mbist` and `shift`, and the merged layout mode |
-| `flow/` | Flow settings and layout scripts (floorplan, pins, grid, scan, reset trees, spares, ECO, fill, views) |
+| `flow/` | Flow settings and layout scripts (floorplan, pins, grid, scan, reset trees, spares, ECO stage, fill, views) |
+| `eco/` | ECO 1: patches of the RTL, model and testbench, the metal-only script and its make include |
 | `scripts/`, `tests/cases/` | Own checks and the bad inputs that each is seen to fail on |
 | `signoff/` | Sign-off configuration, the locked limits and the open rows |
 | `runs/` | Run table (`runs/index.rst`), a record of each run that decided something, and the recorded sign-off figures |
