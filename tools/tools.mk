@@ -45,7 +45,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The checker refuses linked paths and inputs in its own folder, so it runs
 # in the real folder with its inputs one level down. Scan is held off and
 # the scan outputs, which the RTL ties low, are left out of the proof.
-EQUIV_DIR = $(realpath $(BUILD))/flow/equivalence
+EQUIV_DIR ?= $(realpath $(BUILD))/flow/equivalence
 comma    := ,
 space    := $(subst ,, )
 CELL_LIB  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
