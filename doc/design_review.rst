@@ -14,7 +14,14 @@ design work, and a second reading later added the S rows. The G rows come
 from a review of the power grid and fill section after the grid and the fill
 were changed. The E rows come from a review of ECO 1 (specification,
 section 12.1) and of its spare cells, made against the requirements by a
-reader who had no part in the change. Each finding is
+reader who had no part in the change. The D rows cover release 2.0 on the
+compact outline (specification, section 13). D1 to D4 come from the review
+of the plan's derivative, and D5 to D7 from a reading of section 13 by a
+reader who had no part in it, who worked the area, pin, track, timing,
+spare and scan cases through it on the trial layouts before the floorplan
+was committed. The drop and the density windows could not be worked then,
+since no sign-off run of the outline existed, and the sign-off run of
+release 2.0 covers both. Each finding is
 listed below with its failing case, its severity, the fix now in the
 specification and the testbench run or flow run that covers it. Bench runs are
 named by their plusargs (tb/README.rst).
@@ -204,3 +211,69 @@ named by their plusargs (tb/README.rst).
      - The specification (sections 7.4 and 12.1) and the integration notes
        (sections 6.1, 9 and 11) describe release 1.1
      - Document reading
+   * - D1
+     - The register file, AHB slave and March controller moved into the
+       corner west of bank 8 would need about 1,200 nets through channel C
+       and over bank 8, which hold about 955 tracks
+     - high
+     - Bank 8 moves to the west core edge first, which opens the north end
+       of the center under the pins. The register file, AHB slave and
+       crossing stay beside their pins, and the March controller stays in
+       the center
+     - Global route of runs 017 and 018 (no overflow on real tracks)
+   * - D2
+     - The floorplan check allowed 52% to 62% utilization and the floorplan
+       script always put bank 8 beside the center with channel C at 120 um,
+       so the derivative would fail every check
+     - medium
+     - Outline, bank 8's place, channel C, placement density and the
+       check's range are settings of the flow variant, with release 1.0's
+       values as defaults. The derivative's range is 63% to 73%
+     - ``make check-floorplan`` on both variants in CI, and the release
+       digests of 1.0 and 1.1 (``make release-digests``)
+   * - D3
+     - Widening the center at the goal area shortens channels A and B,
+       which reach 158 um, the least that holds channel B's capture pins,
+       at about 69 um of widening
+     - medium
+     - The center is not widened. The outline taken sets channels A and B
+       at about that least height (156.4 and 160.2 um) and the width by 3:2
+     - Runs 017 and 018, with outline, channel heights, overflow and
+       timing
+   * - D4
+     - Center width and density were stated on mixed bases, and the
+       densest 50 um rows of the center reach about 66%, above the
+       placement density of 0.55
+     - low
+     - Widths are stated macro to macro with the keep-outs beside them,
+       and the variant's placement density is 0.62
+     - Global placement overflow of runs 017 and 018
+   * - D5
+     - The tightest gcell of the compact outline lies in the 20 um between
+       the west die edge and bank 6 (131%, against 104% in release 1.0),
+       where about 90 nets climb past the bank, 25 capture registers of
+       bank 6 among them placed in channel C. The section named the
+       center as the main routing load
+     - medium
+     - Section 13.3 gives both places with their figures. The placement is
+       kept, because the router finishes with no violation and a region for
+       the capture registers would overlap the read strips of banks 4 and 6,
+       which hold the SRAM read path. The filled GDS's DRC judges the strip
+     - Run 018 (router violations), sign-off ``drc`` and ``routing`` of
+       release 2.0
+   * - D6
+     - Section 13 cited runs 017 and 018 and a sign-off configuration that
+       the repository did not yet hold, so no figure of the outline could
+       be traced
+     - low
+     - Records 017 and 018, their rows in the run table and
+       signoff/barbel_rfc_compact.toml land with the floorplan
+     - Run table, ``make signoff-compact``
+   * - D7
+     - A die-area goal of 3,337,000 um2 admits the 64% outline
+       (3,330,150 um2), on which every pin and tap position of the section
+       is wrong
+     - low
+     - The derivative's configuration holds the outline taken,
+       3,183,545 um2, as its die-area goal
+     - Sign-off ``goals`` of release 2.0

@@ -618,3 +618,216 @@ flip-flop. The project runs no ATPG, so no fault coverage figure is given
 for either release. The reset leaf and the scan
 enable are chosen among nets that can take one more load under the
 library's fanout limit of 8.
+
+13 Derivative: compact outline (release 2.0)
+=============================================
+
+Release 2.0 carries the function of release 1.1 on a smaller die, laid out
+afresh from the netlist. The block is priced per test site, so its die area
+is its cost. Ports, pin sides, clocks, modes, port budgets, macros, scan,
+the grid's layers and taps, fill, the spare-cell rule and every limit of
+section 11 are those of release 1.0, and only the outline and the floorplan
+that follows from it change. Releases 1.0 and 1.1 stay as they are.
+
+13.1 Sources
+------------
+
+The sources are those of release 1.1: the release 1.0 RTL, model and
+testbench with ECO 1's patches applied to a copy, with ``LANES = 4``,
+synthesized afresh by the release's synthesis script. The region fail flag
+of section 12.1 is then ordinary logic on a scan chain, and every spare group
+starts unused. No other RTL change is made.
+
+13.2 Outline
+------------
+
+The outline is derived from the derivative's own first synthesis, as listed
+below, at a starting utilization of 64% in place of 56%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells after synthesis (31,733 cells)
+     - 521,400
+   * - Scan flip-flops (5,749 at 14.5 um2 more each)
+     - 83,361
+   * - SRAMs
+     - 1,430,642
+   * - Total
+     - 2,035,403
+   * - Core at 64%
+     - 3,180,317
+
+At 3:2 with the 20 um ring margin this gives a die of 2,235 by 1,490 um
+(3,330,150 um2, 12.2% below release 1.0) around a core of 2,195 by
+1,450 um. That outline placed at 66.3% utilization, routed with no router
+violation and met timing with 1.49 ns to spare after routing (run 017), so a
+smaller one was tried. Its height is set by channels A and B at about the
+least that holds channel B's 267 capture pins on two layers (158 um macro to
+macro, at about 1 um a pin on each layer and 12 um of margin at each end),
+and its width by 3:2. It placed at 69.3%, routed with no router violation
+and met timing with 0.78 ns to spare (run 018), and is the outline of release
+2.0:
+
+* die 2,185 by 1,457 um (3,183,545 um2, 3:2 with the long side horizontal,
+  16.0% below release 1.0);
+* core 2,145 by 1,417 um (3,039,465 um2) inside the 20 um ring margin;
+* starting utilization 67.0%.
+
+A smaller die again would need channels below the height that holds their
+capture pins, or a center narrower than 3:2 allows at this height.
+
+13.3 Floorplan
+--------------
+
+The two macro columns of five rows and their channels stay, since the macros
+are 784.48 um wide and set the width of both columns and of every channel.
+The center and the height of channels A and B shrink. All widths and heights
+below are macro to macro, and a 20 um keep-out stands at each side of each
+column and 10 um above and below each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Release 1.0 (um)
+     - Release 2.0 (um)
+   * - Center width (between keep-outs)
+     - 775.5 (735.5)
+     - 575.4 (535.4)
+   * - Channel A height
+     - 224.5
+     - 156.4
+   * - Channel B height
+     - 228.2
+     - 160.2
+   * - Channel C height
+     - 118.6
+     - 118.6
+   * - Rows 1 and 2, back to back
+     - 16.6
+     - 20.3
+   * - Center at row 4
+     - 775.7
+     - 943.2
+
+Bank 8 moves from beside the center to the west core edge of row 4. The
+367.8 um that it leaves open the north end of the center under the north
+pins, where the register file, the AHB slave and
+the crossing stay beside their pins. The March controller stays in the
+center, and the center is not widened. Bank 8 keeps its orientation, and
+its pins face channel C. The read registers of every SRAM stay in a 40 um
+strip along its pin edge.
+
+The center holds the lanes, so the placement density of the flow is 0.62 in
+place of 0.55. At 0.55 the lanes' densest rows would spill into the channel
+mouths (review row D4).
+
+Two places carry the most routing. Over the center between the mouths of
+channels A and B, the gather's buses climb on Metal2 and Metal4 to the
+lanes, and about 1,490 nets cross the center's worst horizontal cut, about
+104% of its derated vertical tracks (99% in release 1.0). At the west die
+edge beside bank 6, the 20 um between the edge and the macro is the only
+vertical path west of the center. About 90 nets climb it there, among them
+the capture pins of bank 6 whose registers were placed north of the bank in
+channel C, so its tightest gcell reaches 131% of what detailed routing can
+fill (104% in release 1.0, in the center). Every overflowed edge still has
+free tracks, and the router finishes with no violation (run 018).
+
+13.4 Pins
+---------
+
+The pins keep their edges, groups and layers, and each group keeps its
+place at its channel mouth with 12 um of margin at each end. The counts per
+mouth and layer are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and stretch
+     - Ports
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - West, channel A (y 226 to 359 um)
+     - ``cap_fail`` of banks 0 to 3
+     -
+     - 128
+     -
+     - 128
+   * - West, channel B (y 785 to 922 um)
+     - ``cap_fail`` of banks 4 to 7, ``cap_valid``, ``cap_ready``,
+       ``cap_addr``
+     -
+     - 134
+     -
+     - 133
+   * - West, channel C (y 1,138 to 1,231 um)
+     - ``cap_fail`` of bank 8
+     -
+     - 16
+     -
+     - 16
+   * - East, channel B (y 834 to 873 um)
+     - verdict port
+     -
+     - 11
+     -
+     - 10
+   * - North (x 470 to 1,347 um)
+     - test, clocks and resets, AHB-Lite
+     - 63
+     -
+     - 65
+     -
+
+The north stretch runs from 30 um east of bank 8 to 30 um west of the log
+SRAM, so moving bank 8 widens it from 716 um (release 1.0) to 883 um.
+
+13.5 Power
+----------
+
+The grid is that of section 10. Each rail has five taps on the TopMetal2
+ring, at the centers of ten equal slots along the ring's north and south
+sides, interleaved as in release 1.0. The taps follow from the outline as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - North side (y 1,450.40 um for VDD, 1,443.40 um for VSS)
+     - South side (y 8.68 um for VDD, 15.68 um for VSS)
+   * - VDD
+     - x 112.54, 983.60, 1,854.65 um
+     - x 548.07, 1,419.13 um
+   * - VSS
+     - x 767.93, 1,633.39 um
+     - x 335.21, 1,200.66, 2,066.12 um
+
+13.6 Spares, scan and floorplan check
+-------------------------------------
+
+Spare groups are placed as in section 10 on a checkerboard of 180 um, from
+the new outline. A site that falls on a macro or its keep-out is moved 12 um
+beyond the macro's nearer edge, because the keep-out holds no rows. Scan has
+16 chains stitched by location, 5,749 flip-flops in release 2.0.
+
+The floorplan check holds the placed design to the utilization range of the
+variant, 63% to 73% (four points below to six above the starting
+utilization, as for release 1.0), and to every other target of release 1.0.
+
+13.7 Settings by variant
+------------------------
+
+The outline, bank 8's place in row 4, the height of channel C, the
+placement density and the floorplan check's utilization range are settings
+of the flow variant ``compact``, with the values of release 1.0 as defaults.
+The scripts are shared and find every object by query, so releases 1.0 and
+1.1 rebuild byte for byte. The derivative was asked for at a die area of at
+most 3,337,000 um2 (12% below release 1.0). Its sign-off configuration holds
+the outline taken, 3,183,545 um2, as a goal, so that no other outline passes
+with the pin and tap positions of sections 13.4 and 13.5.
