@@ -54,6 +54,14 @@ override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export DIE_AREA  = 0 0 2385 1590
 export CORE_AREA = 20 20 2365 1570
 
+# Bank 8 stands beside the center (center) or at the west core edge (west),
+# and channel C, between rows 3 and 4, has a height of its own.
+export FLOORPLAN_BANK8     = center
+export FLOORPLAN_CHANNEL_C = 120
+
+# utilization that the floorplan check accepts after placement
+export FLOORPLAN_UTILIZATION = 0.52 0.62
+
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)tracks.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)scan_swap.tcl
@@ -81,3 +89,19 @@ export TNS_END_PERCENT                = 100
 
 # kept apart, so that a change there restarts the flow at the clock tree
 include $(FLOW_SCRIPTS)backend.mk
+
+# ---------------------------------------------------------------------------
+# Release 2.0 (flow variant compact)
+# ---------------------------------------------------------------------------
+
+# The compact outline, derived in the specification's derivative section.
+# Trials of it run as variants named compact_*, with any setting given on
+# the command line.
+ifneq ($(filter compact%,$(FLOW_VARIANT)),)
+export DIE_AREA              = 0 0 2185 1457
+export CORE_AREA             = 20 20 2165 1437
+export FLOORPLAN_BANK8       = west
+export FLOORPLAN_CHANNEL_C   = 120
+export FLOORPLAN_UTILIZATION = 0.63 0.73
+export PLACE_DENSITY         = 0.62
+endif

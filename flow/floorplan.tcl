@@ -42,7 +42,7 @@ set macro_height  [expr {[[[dict get $banks 0] getMaster] getHeight] / double($d
 # rows 3/4 leave channel C. Rows 1 and 2 turn their backs on each other and
 # are parted by the keep-out alone. A and B take what height is left.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set channel_c     120.0
+set channel_c     $::env(FLOORPLAN_CHANNEL_C)
 set back_gap      [expr {2 * $halo_y}]
 set core_height   [expr {$core_top - $core_bottom}]
 set channel_ab    [expr {($core_height - 5 * $macro_height - $channel_c - $back_gap) / 2}]
@@ -68,6 +68,14 @@ set west_x [snap $core_left $core_left $site_width]
 set east_x [snap [expr {$core_right - $wide_width}] $core_left $site_width]
 set inner_x [snap [expr {$core_left + $wide_width - $narrow_width}] $core_left $site_width]
 
+# Bank 8 beside the center leaves the corner west of it empty. At the west
+# core edge it opens the north end of the center under the north ports.
+switch $::env(FLOORPLAN_BANK8) {
+    center  { set bank8_x $inner_x }
+    west    { set bank8_x $west_x }
+    default { error "floorplan: FLOORPLAN_BANK8 is $::env(FLOORPLAN_BANK8), not center or west" }
+}
+
 # ---------------------------------------------------------------------------
 # Place the SRAMs
 # ---------------------------------------------------------------------------
@@ -81,7 +89,7 @@ for {set row 0} {$row < 4} {incr row} {
         -location [list $east_x $y] -orientation $orient -exact
 }
 place_macro -macro_name [[dict get $banks 8] getName] \
-    -location [list $inner_x [lindex $row_bottom 4]] -orientation R0 -exact
+    -location [list $bank8_x [lindex $row_bottom 4]] -orientation R0 -exact
 place_macro -macro_name [$log_sram getName] \
     -location [list $east_x [lindex $row_bottom 4]] -orientation R0 -exact
 

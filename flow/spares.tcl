@@ -30,12 +30,14 @@ foreach inst [$block getInsts] {
     lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# a point inside a macro moves to its nearer top or bottom edge
+# A point over a macro or its keep-out moves 12 um beyond the macro's nearer
+# top or bottom edge. The keep-out has no rows, and legalization moved a group
+# left there over 50 um.
 proc off_macros {x y} {
     upvar macro_boxes macro_boxes
     foreach box $macro_boxes {
         lassign $box left bottom right top
-        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        if {$x > $left && $x < $right && $y > $bottom - 12.0 && $y < $top + 12.0} {
             set y [expr {$y - $bottom < $top - $y ? $bottom - 12.0 : $top + 12.0}]
         }
     }

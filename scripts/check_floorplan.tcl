@@ -22,7 +22,7 @@ proc um {value} {
 # Targets
 # ---------------------------------------------------------------------------
 
-set utilization_range {0.52 0.62}
+set utilization_range $::env(FLOORPLAN_UTILIZATION)
 set halo_x            20.0
 set halo_y            10.0
 set capture_layers    {Metal3 Metal5}
@@ -275,7 +275,7 @@ if {[$block getMaxRoutingLayer] > $top_level} {
 proc next_in_chain {net} {
     set queue [list $net]
     set seen 0
-    while {[llength $queue] && $seen < 64} {
+    while {[llength $queue] && $seen < 4096} {
         set queue [lassign $queue net]
         incr seen
         foreach bterm [$net getBTerms] {
