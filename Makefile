@@ -13,6 +13,25 @@ RESULTS   := $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/$(VARIANT)
 
 RTL_FILES ?= $(shell cat rtl/files.f)
 
+# Release 2.0 lays out the function of release 1.1 afresh on a compact
+# outline: the copy of the sources that ECO 1's patches make, synthesized
+# into a folder of its own. Its trials are variants named compact_*, and
+# every target, own checks included, runs on it with VARIANT=compact.
+COMPACT_SRC := $(BUILD)/eco1/src
+ifneq ($(filter compact%,$(VARIANT)),)
+SYNTH_DIR      := $(BUILD)/compact/synth
+RTL_FILES      := $(addprefix $(COMPACT_SRC)/,$(shell cat rtl/files.f))
+BENCH_FILES    := $(addprefix $(COMPACT_SRC)/,$(shell cat tb/files.f))
+EQUIV_DIR      := $(realpath $(BUILD))/$(VARIANT)/equivalence
+CHECKS         := $(BUILD)/$(VARIANT)/checks
+SIGNOFF_CONFIG := signoff/barbel_rfc_compact.toml
+SIGNOFF_OUT    := $(BUILD)/$(VARIANT)/signoff
+VIEWS          := $(abspath $(BUILD))/$(VARIANT)/views
+READBACK       := $(abspath $(BUILD))/$(VARIANT)/views_readback
+SPARE_MAP      := $(abspath $(BUILD))/$(VARIANT)/spare_map.csv
+PICTURE        := $(abspath $(BUILD))/$(VARIANT)/layout.png
+endif
+
 .PHONY: all synth floorplan place check-floorplan check-floorplan-selftest clean
 .PHONY: cts clock-report grt route eco finish timing-report fill density density-check picture layout
 all: place check-floorplan
@@ -165,9 +184,11 @@ density-check:
 	    --density_thr=8 --run_dir=$(REPORTS)/density > $(LOGS)/6_3_density.log 2>&1; status=$$?; \
 	    grep -E "Violated rules|Total # of DRC|violations" $(LOGS)/6_3_density.log | tail -3; exit $$status
 
+PICTURE ?= $(abspath $(BUILD))/barbel_rfc_layout.png
+
 picture: finish
 	klayout -b -r flow/layout_picture.py -rd input=$(RESULTS)/6_final.gds \
-	    -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd output=$(abspath $(BUILD))/barbel_rfc_layout.png
+	    -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd output=$(PICTURE)
 
 layout: fill clock-report timing-report picture
 
@@ -207,7 +228,7 @@ eco1-function: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_function -j 8
 
 signoff-early: place
-	signoff run signoff/barbel_rfc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early -j 8
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j 8
 
 # Every step runs, and the summary line counts them.
 ci:
@@ -221,7 +242,11 @@ ci:
 	    "equivalence=$(MAKE) --no-print-directory equivalence" \
 	    "signoff-early=$(MAKE) --no-print-directory signoff-early" \
 	    "check-scan=$(MAKE) --no-print-directory check-scan SCAN_STAGE=place check-scan-selftest" \
-	    "check-reset-x=$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest"
+	    "check-reset-x=$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest" \
+	    "compact-place=$(MAKE) --no-print-directory compact-place" \
+	    "compact-check-floorplan=$(COMPACT) check-floorplan check-floorplan-selftest" \
+	    "compact-equivalence=$(COMPACT) equivalence" \
+	    "compact-early=$(COMPACT) signoff-early"
 
 # ---------------------------------------------------------------------------
 # Layout picture
@@ -262,29 +287,46 @@ power-workloads-selftest:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# From a clean checkout: the release 1.0 layout to the filled GDS and
-# ECO 1 on it, then for each of the two the whole sign-off run, the
-# project's own checks and the hand-off views, the 1.0 reports of the run
-# record too. The two chains run side by side, each in steps that all run,
-# with a summary line that counts them, and each writes its own log. Each
-# chain is a make of its own without parallel jobs, because its steps run
-# targets that must follow one another. The runs renew runs/signoff.csv;
-# with RELEASE=1 they run the release bars instead, which compare each run
-# with the committed file.
+# From a clean checkout: the release 1.0 layout to the filled GDS, ECO 1
+# on it and release 2.0 laid out afresh, then for each of the three the
+# whole sign-off run, the project's own checks and the hand-off views, the
+# 1.0 reports of the run record too. The three chains run side by side with
+# five sign-off jobs each, in steps that all run, with a summary line that
+# counts them, and each writes its own log. Each chain is a make of its own
+# without parallel jobs, because its steps run targets that must follow one
+# another. The runs renew runs/signoff.csv; with RELEASE=1 they run the
+# release bars instead, which compare each run with the committed file.
 SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
+SIGNOFF_JOBS ?= 8
+CHAIN         = $(MAKE) --no-print-directory SIGNOFF_JOBS=5
 
 .PHONY: signoff signoff-base
-signoff: fill eco1
-	@echo "signoff: release 1.0 in $(BUILD)/signoff_base.log, ECO 1 in $(BUILD)/signoff_eco1.log"
-	$(MAKE) --no-print-directory signoff-base > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff_eco1.log 2>&1; eco=$$?; \
-	wait $$base; base=$$?; \
-	grep -E "^(===|ci:|SIGNOFF)" $(BUILD)/signoff_base.log $(BUILD)/signoff_eco1.log; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ]
+signoff: fill eco1 compact
+	@echo "signoff: logs in $(BUILD)/signoff_base.log, $(BUILD)/signoff_eco1.log and $(BUILD)/signoff_compact.log"
+	$(CHAIN) signoff-base > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	$(CHAIN) signoff-eco1 > $(BUILD)/signoff_eco1.log 2>&1 & eco=$$!; \
+	$(CHAIN) signoff-compact > $(BUILD)/signoff_compact.log 2>&1; compact=$$?; \
+	wait $$base; base=$$?; wait $$eco; eco=$$?; \
+	grep -E "^(===|ci:|SIGNOFF)" $(BUILD)/signoff_base.log $(BUILD)/signoff_eco1.log $(BUILD)/signoff_compact.log; \
+	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$compact -eq 0 ]
+
+# Releases 1.0 and 1.1 rebuild exactly: their final DEFs and filled GDS
+# files must equal those of the release run of 1.1.
+DIGESTS_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc
+
+.PHONY: release-digests release-digests-selftest
+release-digests:
+	python3 scripts/release_digests.py runs/release_digests.txt $(DIGESTS_RESULTS)
+
+# a record with one changed digit must fail the comparison
+release-digests-selftest:
+	if python3 scripts/release_digests.py tests/cases/stale_release_digests.txt $(DIGESTS_RESULTS); then \
+	    echo "selftest: the digest comparison passed a changed digest"; exit 1; fi
+	@echo "selftest: the digest comparison rejects a changed digest"
 
 signoff-base:
 	scripts/ci_steps.sh \
-	    "signoff=signoff run signoff/barbel_rfc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/barbel_rfc -j 8" \
+	    "signoff=signoff run signoff/barbel_rfc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/barbel_rfc -j $(SIGNOFF_JOBS)" \
 	    "check-floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest" \
 	    "check-scan=$(MAKE) --no-print-directory check-scan SCAN_STAGE=final check-scan-selftest" \
 	    "check-reset-x=$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest" \
@@ -293,7 +335,8 @@ signoff-base:
 	    "density=$(MAKE) --no-print-directory density" \
 	    "reports=$(MAKE) --no-print-directory timing-report clock-report picture" \
 	    "spare-map=$(MAKE) --no-print-directory spare-map spare-map-selftest" \
-	    "views=$(MAKE) --no-print-directory views views-readback"
+	    "views=$(MAKE) --no-print-directory views views-readback" \
+	    "release-digests=$(MAKE) --no-print-directory release-digests release-digests-selftest"
 
 # ---------------------------------------------------------------------------
 # Spare-cell map
@@ -414,3 +457,43 @@ views-readback: $(addprefix views-readback-,$(READBACK_STEPS))
 	    echo "--- $$log"; grep -E '^(readback|READBACK)' $(READBACK)/$$log.log; done > $(READBACK)/readback.log
 	@echo "views-readback: $$(grep -c '^READBACK .* PASS$$' $(READBACK)/readback.log) sessions passed," \
 	    "log in $(READBACK)/readback.log"
+
+# ---------------------------------------------------------------------------
+# Release 2.0 on the compact outline
+# ---------------------------------------------------------------------------
+
+# The patched copy comes first, since the variant's make reads its file
+# list. Every target then runs in the variant's own folders.
+COMPACT        = $(MAKE) --no-print-directory VARIANT=compact
+COMPACT_CONFIG = signoff/barbel_rfc_compact.toml
+
+.PHONY: compact-synth compact-place compact compact-views compact-spare-map signoff-compact
+compact-synth: eco-source
+	$(COMPACT) synth
+
+compact-place: eco-source
+	$(COMPACT) place
+
+compact: eco-source
+	$(COMPACT) fill
+
+compact-views: compact
+	$(COMPACT) timing-report views views-readback
+
+compact-spare-map: compact
+	$(COMPACT) spare-map
+
+# The own checks of 1.0 on the derivative's layout and netlist, the
+# four-state reset check on its final netlist.
+signoff-compact:
+	scripts/ci_steps.sh \
+	    "signoff-compact=signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/compact/signoff/barbel_rfc_compact -j $(SIGNOFF_JOBS)" \
+	    "compact-check-floorplan=$(COMPACT) check-floorplan check-floorplan-selftest" \
+	    "compact-check-scan=$(COMPACT) check-scan SCAN_STAGE=final check-scan-selftest" \
+	    "compact-check-reset-x=$(COMPACT) check-reset-x RESET_X_FILES=$(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/compact/6_final.v" \
+	    "compact-check-bist-netlist=$(COMPACT) check-bist-netlist BIST_STAGE=final check-bist-netlist-selftest" \
+	    "compact-power-workloads=$(COMPACT) power-workloads" \
+	    "compact-density=$(COMPACT) density-check" \
+	    "compact-reports=$(COMPACT) timing-report clock-report picture" \
+	    "compact-spare-map=$(COMPACT) spare-map spare-map-selftest" \
+	    "compact-views=$(COMPACT) views views-readback"
