@@ -185,3 +185,23 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 686,202 (58.4%)
      - 016_release_1_1.rst
+   * - 017
+     - f38b88e
+     - derivative synthesis, 64% outline 2,235 x 1,490 um routed
+     - +1.488
+     - 0
+     - +0.095
+     - 0 on real tracks, tightest 112%
+     - 0 (router)
+     - 695,073 (67.1%)
+     - 017_compact_first.rst
+   * - 018
+     - f38b88e
+     - compact outline 2,185 x 1,457 um routed, taken for 2.0
+     - +0.779
+     - 0
+     - +0.064
+     - 0 on real tracks, tightest 131%
+     - 0 (router)
+     - 701,389 (70.3%)
+     - 018_compact_outline.rst
