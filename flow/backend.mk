@@ -61,3 +61,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # stage repairs, and the touched nets are routed again.
 export ECO_SETUP_MARGIN = 0.0
 export ECO_HOLD_MARGIN  = 0.02
+
+# Slew and load slack kept, in percent of the limit. Sign-off reads the
+# slow corner at 1.12 times the nominal capacitance, which the stage's
+# extraction gives.
+export ECO_ELECTRICAL_MARGIN = 20

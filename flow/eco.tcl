@@ -13,6 +13,7 @@ set_propagated_clock [all_clocks]
 set block      [ord::get_db_block]
 set hold_aim   $::env(ECO_HOLD_MARGIN)
 set setup_aim  $::env(ECO_SETUP_MARGIN)
+set electrical_aim [expr {$::env(ECO_ELECTRICAL_MARGIN) / 100.0}]
 set log        [open $::env(REPORTS_DIR)/5_4_eco.txt w]
 
 proc note {log text} {
@@ -30,20 +31,24 @@ proc worst {check scene} {
     get_property $path slack
 }
 
-# Extraction reaches timing through a SPEF written and read back.
+# Extraction reaches timing through a SPEF written and read back. Slew and
+# load are given as the least slack over all pins, as a share of the limit.
 proc measure {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_4_eco.spef
     read_spef $::env(RESULTS_DIR)/5_4_eco.spef
-    list [worst max slow] [worst min fast] [check_antennas]
+    set electrical [expr {min([sta::max_slew_check_slack_limit], [sta::max_capacitance_check_slack_limit])}]
+    list [worst max slow] [worst min fast] [check_antennas] $electrical
 }
 
-lassign [measure] setup hold antennas
-note $log [format "eco: before  setup %.3f ns, hold %.3f ns, antenna nets %d" $setup $hold $antennas]
+lassign [measure] setup hold antennas electrical
+note $log [format "eco: before  setup %.3f ns, hold %.3f ns, antenna nets %d, slew and load slack %.0f%%" \
+    $setup $hold $antennas [expr {100 * $electrical}]]
 
-if {$setup >= $setup_aim && $hold >= $hold_aim && $antennas == 0} {
-    note $log [format "eco: nothing to fix (aims: setup %.3f ns, hold %.3f ns, no antenna net)" $setup_aim $hold_aim]
+if {$setup >= $setup_aim && $hold >= $hold_aim && $antennas == 0 && $electrical >= $electrical_aim} {
+    note $log [format "eco: nothing to fix (aims: setup %.3f ns, hold %.3f ns, no antenna net, slew and load slack %.0f%%)" \
+        $setup_aim $hold_aim [expr {100 * $electrical_aim}]]
     close $log
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
     exit
@@ -69,6 +74,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+if {$electrical < $electrical_aim} {
+    repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+}
 if {$setup < $setup_aim} {
     repair_timing -setup -setup_margin $setup_aim
 }
@@ -118,7 +126,8 @@ global_connect
 # Result
 # ---------------------------------------------------------------------------
 
-lassign [measure] setup hold antennas
-note $log [format "eco: after   setup %.3f ns, hold %.3f ns, antenna nets %d" $setup $hold $antennas]
+lassign [measure] setup hold antennas electrical
+note $log [format "eco: after   setup %.3f ns, hold %.3f ns, antenna nets %d, slew and load slack %.0f%%" \
+    $setup $hold $antennas [expr {100 * $electrical}]]
 close $log
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

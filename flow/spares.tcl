@@ -30,15 +30,25 @@ foreach inst [$block getInsts] {
     lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# A point over a macro or its keep-out moves 12 um beyond the macro's nearer
-# top or bottom edge. The keep-out has no rows, and legalization moved a group
-# left there over 50 um.
+# A point inside a macro moves 12 um beyond its nearer top or bottom edge.
+# A point that lies on no macro but on a macro's keep-out, which has no
+# rows, moves the same way, since legalization moved a group left there
+# over 50 um.
 proc off_macros {x y} {
     upvar macro_boxes macro_boxes
+    set start $y
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+            set y [expr {$y - $bottom < $top - $y ? $bottom - 12.0 : $top + 12.0}]
+        }
+    }
+    if {$y != $start} { return [list $x $y] }
     foreach box $macro_boxes {
         lassign $box left bottom right top
         if {$x > $left && $x < $right && $y > $bottom - 12.0 && $y < $top + 12.0} {
-            set y [expr {$y - $bottom < $top - $y ? $bottom - 12.0 : $top + 12.0}]
+            set y [expr {$y < $bottom ? $bottom - 12.0 : $top + 12.0}]
+            break
         }
     }
     list $x $y
