@@ -257,6 +257,11 @@ ci:
 doc/layout.png: picture
 	convert $(BUILD)/barbel_rfc_layout.png -resize 800x -colors 64 $@
 
+# the same of release 2.0 on the compact outline
+doc/layout_compact.png: compact
+	$(MAKE) --no-print-directory VARIANT=compact picture
+	convert $(BUILD)/compact/layout.png -resize 800x -colors 64 $@
+
 # ---------------------------------------------------------------------------
 # Power of both peak workloads
 # ---------------------------------------------------------------------------

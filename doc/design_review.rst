@@ -255,12 +255,12 @@ named by their plusargs (tb/README.rst).
        bank 6 among them placed in channel C. The section named the
        center as the main routing load
      - medium
-     - Section 13.3 gives both places with their figures. The placement is
-       kept, because the router finishes with no violation and a region for
-       the capture registers would overlap the read strips of banks 4 and 6,
-       which hold the SRAM read path. The filled GDS's DRC judges the strip
-     - Run 018 (router violations), sign-off ``drc`` and ``routing`` of
-       release 2.0
+     - Section 13.3 gives both places with their figures. Holding each
+       channel's capture registers in a strip at its west end was tried and
+       failed global routing (170% at channel B's west end), because half of
+       them write the east column's banks. The placement of run 018 is
+       kept, whose router finishes with no violation
+     - Runs 018 and 019, sign-off ``drc`` and ``routing`` of release 2.0
    * - D6
      - Section 13 cited runs 017 and 018 and a sign-off configuration that
        the repository did not yet hold, so no figure of the outline could

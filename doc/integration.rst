@@ -548,8 +548,8 @@ Barbel-RFC flow, section 1).
    * - ``make clock-report``, ``make timing-report``
      - Insertion delay, SRAM lead and timing of each stage
    * - ``make signoff``
-     - Releases 1.0 and 1.1 to their filled GDS, and for each the whole
-       sign-off run and every own check
+     - Releases 1.0, 1.1 and 2.0 to their filled GDS, and for each the
+       whole sign-off run and every own check
    * - ``make density``
      - The kit's density rules on the filled GDS
    * - ``make power-workloads``
@@ -567,6 +567,13 @@ Barbel-RFC flow, section 1).
    * - ``make eco1-views``, ``make eco1-spare-map``
      - The hand-off views of release 1.1 in ``build/eco1/views``, and its
        spare-cell map in ``build/eco1/spare_map.csv``
+   * - ``make compact``
+     - Release 2.0: the patched sources, their synthesis and the whole
+       flow on the compact outline, with the filled GDS in
+       ``build/flow/results/ihp-sg13g2/barbel_rfc/compact``
+   * - ``make compact-views``, ``make compact-spare-map``
+     - The hand-off views of release 2.0 in ``build/compact/views``, and
+       its spare-cell map in ``build/compact/spare_map.csv``
 
 11 Engineering changes
 ======================

@@ -35,10 +35,15 @@ Placement and global routing ran, and the floorplan check failed twice:
 The 36 cells lay in the center beside channel A, 200 to 208 um from the
 nearest groups. Their checkerboard site (740, 383 um) fell on the bottom
 keep-out of bank 2, which holds no rows, and legalization moved that group
-54 um south into the read strip. The spare script now moves a site on a
-macro's keep-out 12 um beyond the macro edge, as it already did for a site
-on a macro. No site of release 1.0 lies on a keep-out, so its placement is
-unchanged (run 019 compares its results with the release run of 1.1).
+54 um south into the read strip. The spare script now moves a site that
+lies on a macro's keep-out 12 um beyond the macro edge, as it already did for
+a site on a macro. Its first form also moved a site a second time, where
+the first move from a macro had put it on the keep-out of the facing row,
+and that changed the placement of release 1.0: the comparison with the
+release digests of 1.1 found a new final DEF. In its kept form a site moves
+once, and no site of release 1.0 lies on a keep-out, so the rebuilt DEFs of
+1.0 and 1.1 and their filled GDS files equal those of the release run of 1.1
+again.
 
 Chain 8 runs through ``u_mbist.clear_q``, whose net the repair had buffered
 into a tree. The scan input of the next flip-flop hangs deep in it, and the
