@@ -396,6 +396,13 @@ views:
 	    $(VIEW_FLOW) RUN_SCRIPT=$(abspath flow/write_liberty.tcl) RUN_LOG_NAME_STEM=7_3_views_$$corner \
 	        CORNERS=$$corner || exit 1; \
 	done
+	# the flow's timing of the final database on each view's parasitics,
+	# which the read-back compares with
+	for corner in $(VIEW_CORNERS); do \
+	    $(FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=7_4_views_timing_$$corner \
+	        TIMING_DB=$(RESULTS)/6_final.odb TIMING_SPEF=$(VIEWS)/barbel_rfc_$$corner.spef \
+	        TIMING_STEM=views_$${corner}_timing || exit 1; \
+	done
 	ls -l $(VIEWS)
 
 # Each view is read once by the tool that the top uses for it: the timer for
@@ -404,7 +411,7 @@ views:
 # with its PASS line passes.
 READBACK         ?= $(abspath $(BUILD))/views_readback
 READBACK_THREADS  = $(or $(NUM_CORES),4)
-FINAL_TIMING      = $(REPORTS)/6_final_timing.txt
+VIEW_TIMING       = $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/views_$(corner)_timing.txt)
 VIEW_KIT          = $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEW_SRAM_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 VIEW_SRAMS        = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -421,7 +428,7 @@ READBACK_LOGS     = $(addprefix timing_,$(VIEW_CORNERS)) \
                     $(foreach mode,$(VIEW_MODES),constraints_$(mode)_original constraints_$(mode)) abstract gds
 
 READBACK_ENV      = VIEWS_DIR=$(VIEWS) READBACK_DIR=$(READBACK) FINAL_DEF=$(RESULTS)/6_final.def \
-                    FINAL_SPEF=$(RESULTS)/6_final.spef FINAL_TIMING=$(FINAL_TIMING) \
+                    FINAL_SPEF=$(RESULTS)/6_final.spef \
                     READBACK_TECH_LEF=$(VIEW_KIT)/lef/sg13g2_tech.lef \
                     READBACK_LEFS="$(VIEW_KIT)/lef/sg13g2_tech.lef $(VIEW_KIT)/lef/sg13g2_stdcell.lef $(VIEW_SRAM_LEFS)" \
                     READBACK_LIBS_SLOW="$(strip $(VIEW_LIBS_slow))" READBACK_LIBS_FAST="$(strip $(VIEW_LIBS_fast))"
@@ -435,14 +442,14 @@ readback = echo "views-readback: $(1), log in $(READBACK)/$(1).log"; \
 
 .PHONY: views-readback-inputs $(addprefix views-readback-,$(READBACK_STEPS))
 views-readback-inputs:
-	@for file in $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(FINAL_TIMING); do \
+	@for file in $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(VIEW_TIMING); do \
 	    test -f $$file || { echo "views-readback: $$file not found"; exit 1; }; done
 	rm -rf $(READBACK)
 	mkdir -p $(READBACK)
 
 $(addprefix views-readback-timing-,$(VIEW_CORNERS)): views-readback-timing-%: views-readback-inputs
 	@$(call readback,timing_$*,READBACK_STEP=timing READBACK_CORNER=$* READBACK_LIBS="$(strip $(VIEW_LIBS_$*))" \
-	    sta -no_splash -exit $(abspath scripts/views_readback.tcl))
+	    FLOW_TIMING=$(REPORTS)/views_$*_timing.txt sta -no_splash -exit $(abspath scripts/views_readback.tcl))
 
 # the original constraints first, whose figures the flattened ones must give
 $(addprefix views-readback-constraints-,$(VIEW_MODES)): views-readback-constraints-%: views-readback-inputs

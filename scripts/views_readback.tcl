@@ -147,22 +147,23 @@ if {$step eq "timing"} {
               [file tail $spef_file] [lindex $totals 0] [lindex $counts 0] \
               [expr {[lindex $totals 0] / [lindex $totals 1]}] [lindex $totals 1]]
 
-    # The RC corners move these figures by 0.03 to 0.04 ns from the flow's
-    # nominal extraction, and a netlist timed without its SPEF by 0.25 ns,
-    # so 0.1 ns tells a misread view from the corner.
+    # The reference is the flow's timing of the final database on this
+    # view's SPEF, so that the RC corner, which moved setup by 0.6 ns on the
+    # compact outline, moves both alike. A netlist timed without its SPEF
+    # moved by 0.25 ns, so 0.1 ns tells a misread view.
     set check [expr {$corner eq "slow" ? "setup" : "hold"}]
-    set source [open $::env(FINAL_TIMING)]
+    set source [open $::env(FLOW_TIMING)]
     set report [read $source]
     close $source
     if {![regexp -line "^$check +$corner +wns +(\\S+) ns" $report -> flow_slack]} {
-        fail "no $check $corner line in [file tail $::env(FINAL_TIMING)]"
+        fail "no $check $corner line in [file tail $::env(FLOW_TIMING)]"
     }
     lassign [slack_figures [expr {$check eq "setup" ? "max" : "min"}] $corner] view_slack view_total
     set difference [expr {$view_slack - $flow_slack}]
-    puts [format "readback: %s %s, func on the views %+.3f ns (tns %.3f), flow's final report %+.3f ns,\
+    puts [format "readback: %s %s, func on the views %+.3f ns (tns %.3f), flow on the view's SPEF %+.3f ns,\
                   difference %+.3f ns" $check $corner $view_slack $view_total $flow_slack $difference]
     if {abs($difference) > 0.1} {
-        fail "$check at $corner is [format %.3f $difference] ns off the flow's final report"
+        fail "$check at $corner is [format %.3f $difference] ns off the flow's timing on the view's SPEF"
     }
 }
 
