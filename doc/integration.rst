@@ -20,7 +20,9 @@ power figures of section 7.2 are those of the signed run of release 1.0 (run
 neither has changed since but for one flip-flop of release 1.1. Release 1.1
 is release 1.0 with ECO 1, a metal-only change from the spare cells that
 adds ``STATUS.REGION_FAIL``. Its base layers, pins and outline are those of
-1.0, and section 11 gives what it changed.
+1.0, and section 11 gives what it changed. Release 2.0 carries the function
+of release 1.1 on a die of 2,185 by 1,457 um, and section 12 gives what
+differs at its boundary.
 
 2 Pins
 ======
@@ -675,3 +677,192 @@ Setup is 38 ps lower because the STATUS decode register
 26, about 100 um away, and its worst path to read data bit 7 carries the
 longer net. The kit's stricter antenna deck found no marker on the filled GDS
 of release 1.1 (run 014).
+
+12 Release 2.0, compact outline
+===============================
+
+Release 2.0 has the ports, registers, clocks, modes, port budgets and
+constraints of release 1.1 on a smaller die, laid out afresh (Barbel-RFC
+specification, section 13). The figures below come from its recording
+sign-off run (run 020). What differs at the boundary from release 1.0 is
+listed below.
+
+* The die is 2,185 by 1,457 um (3,183,545 um2) in place of 2,385 by
+  1,590 um, and the core 2,144.64 by 1,413.72 um from (20.16, 22.68) um.
+* Every pin keeps its edge, layer and order, but the stretches move with the
+  channels, as listed in section 12.1.
+* The ten supply taps move with the ring, as listed in section 12.2.
+* The clock arrivals at the registers differ slightly, as listed in section
+  12.3.
+* Bank 8 stands at the west core edge of row 4, and the north stretch of pins
+  starts 30 um east of it.
+
+12.1 Pins
+---------
+
+The pin stretches of release 2.0 are listed below, measured on the placed
+database from the south-west corner of the die. Each pin is a shape of 0.2
+by 0.72 um, and adjacent pins alternate between the two layers of their
+group as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 16 22 18
+
+   * - Pins
+     - Edge
+     - Layers
+     - Stretch (um)
+     - Note
+   * - ``cap_fail[255:0]`` (banks 0 to 3)
+     - west
+     - Metal3, Metal5
+     - y 226.38 to 358.26
+     - channel A
+   * - ``cap_fail[511:256]`` (banks 4 to 7), ``cap_valid``, ``cap_ready``,
+       ``cap_addr[8:0]``
+     - west
+     - Metal3, Metal5
+     - y 785.82 to 921.48
+     - channel B, control at y 847.98 to 858.90
+   * - ``cap_fail[543:512]`` (bank 8)
+     - west
+     - Metal3, Metal5
+     - y 1138.62 to 1230.18
+     - channel C
+   * - ``vd_*`` (21 pins)
+     - east
+     - Metal3, Metal5
+     - y 834.54 to 872.76
+     - channel B
+   * - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north
+     - Metal2, Metal4
+     - x 469.92 to 684.48
+     -
+   * - ``hclk``, ``clk_core``, ``rst_core_n``
+     - north
+     - Metal4
+     - x 699.36 to 746.40
+     -
+   * - ``ahb_*`` (91 pins)
+     - north
+     - Metal2, Metal4
+     - x 761.28 to 1346.88
+     -
+
+12.2 Supply taps
+----------------
+
+Each rail is fed at five points on the TopMetal2 ring, listed below, which
+the drop analysis takes as its sources. The ring is built as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Side
+     - y (um)
+     - x (um)
+   * - VDD
+     - north
+     - 1450.40
+     - 112.54, 983.60, 1854.65
+   * - VDD
+     - south
+     - 8.68
+     - 548.07, 1419.13
+   * - VSS
+     - north
+     - 1443.40
+     - 767.93, 1633.39
+   * - VSS
+     - south
+     - 15.68
+     - 335.21, 1200.66, 2066.12
+
+12.3 Clocks, timing and power
+-----------------------------
+
+The arrivals at the registers on the extracted routed layout, as
+``make timing-report`` gives them, are listed below. The SRAM clock pins
+lead the mean register arrival of ``clk_core`` at slow by 0.834 to 1.116 ns
+(mean 0.954 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - slow
+     - 5,786
+     - 1.825
+     - 1.885
+     - 2.005
+     - 0.180
+   * - ``clk_core``
+     - fast
+     - 5,786
+     - 0.794
+     - 0.845
+     - 0.940
+     - 0.146
+   * - ``hclk``
+     - slow
+     - 97
+     - 0.511
+     - 0.515
+     - 0.518
+     - 0.007
+   * - ``hclk``
+     - fast
+     - 97
+     - 0.226
+     - 0.231
+     - 0.233
+     - 0.007
+
+The main figures of release 2.0 are compared with those of release 1.0
+below. Sign-off slack is the worst over all modes, setup at slow and hold at
+fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 012)
+     - Release 2.0 (run 020)
+   * - Die (um2)
+     - 3,792,150
+     - 3,183,545
+   * - Setup slack (ns)
+     - +1.498
+     - +0.313
+   * - Hold slack (ns)
+     - +0.056
+     - +0.064
+   * - March power (mW), static drop (%)
+     - 90.6, 0.805
+     - 91.9, 0.803
+   * - Capture and classification power (mW), static drop (%)
+     - 21.4, 0.238
+     - 21.4, 0.258
+   * - DRC, LVS and antenna on the filled GDS
+     - clean
+     - clean
+
+The worst setup path of release 2.0 runs from the capture valid register,
+north of the center, through the address select in channel B to the
+address pins (``A_ADDR``) of bank 3's SRAM in channel A, over about 2 mm of
+wire. Its wires carry 1.12 times the nominal
+capacitance at the slow corner, and sign-off's slack on it (+0.313 ns) lies
+0.52 ns below the flow's figure on nominal wires (+0.830 ns). The
+hand-off views of release 2.0 are written by ``make compact-views`` into
+``build/compact/views``, and its spare-cell map by ``make compact-spare-map``
+into ``build/compact/spare_map.csv``.

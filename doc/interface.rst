@@ -692,7 +692,8 @@ delivered.
 ---------------------------
 
 Release 1.1 adds ``STATUS.REGION_FAIL`` (bit 9) to release 1.0 and changes
-nothing else that is seen at the ports or registers. The flag is set at edge
+nothing else that is seen at the ports or registers. Release 2.0 has the
+same ports and registers as release 1.1, the flag included. The flag is set at edge
 E5 of every location with at least one uncorrectable codeword, the edge that
 forms the location's log record, also while the log is held. For a start at
 edge ``T`` these edges lie from ``T+7`` to ``T+518``. It is cleared at the

@@ -205,3 +205,23 @@ utilization counts cells and SRAMs over the core.
      - 0 (router)
      - 701,389 (70.3%)
      - 018_compact_outline.rst
+   * - 019
+     - 8b01568
+     - capture strips at the channel mouths, global route failed
+     - +0.297 (placed)
+     - 0
+     -
+     - failed, tightest 170%
+     -
+     -
+     - 019_capture_strips.rst
+   * - 020
+     - 8c9b851
+     - release 2.0, recording sign-off (SIGNOFF PASS barbel_rfc-compact)
+     - +0.313
+     - 0
+     - +0.064
+     - 0 on real tracks
+     - 0 (DRC deck)
+     - 701,478 (70.3%)
+     - 020_compact_signoff.rst

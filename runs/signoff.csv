@@ -15,6 +15,22 @@ barbel_rfc,setup_slack_ns,1.49848
 barbel_rfc,synth_cells,31924
 barbel_rfc,timed_endpoints,43248
 barbel_rfc,wire_length_um,5.01518e+06
+barbel_rfc-compact,bench_lanes,4
+barbel_rfc-compact,bench_region_cycles,519
+barbel_rfc-compact,cell_area_um2,701478
+barbel_rfc-compact,core_area_um2,3.03192e+06
+barbel_rfc-compact,die_area_um2,3.18354e+06
+barbel_rfc-compact,excepted_endpoints,3568
+barbel_rfc-compact,exceptions,14
+barbel_rfc-compact,hold_slack_ns,0.064472
+barbel_rfc-compact,max_delays_ns,48.7
+barbel_rfc-compact,period_ns,8.7
+barbel_rfc-compact,power_mw,91.8763
+barbel_rfc-compact,region_overhead_cycles,7
+barbel_rfc-compact,setup_slack_ns,0.313021
+barbel_rfc-compact,synth_cells,31723
+barbel_rfc-compact,timed_endpoints,43257
+barbel_rfc-compact,wire_length_um,5.24526e+06
 barbel_rfc-eco1,bench_lanes,4
 barbel_rfc-eco1,bench_region_cycles,519
 barbel_rfc-eco1,cell_area_um2,686202
