@@ -668,8 +668,9 @@ smaller one was tried. Its height is set by channels A and B at about the
 least that holds channel B's 267 capture pins on two layers (158 um macro to
 macro, at about 1 um a pin on each layer and 12 um of margin at each end),
 and its width by 3:2. It placed at 69.3%, routed with no router violation
-and met timing with 0.78 ns to spare (run 018), and is the outline of release
-2.0:
+and met timing with 0.78 ns to spare on the flow's nominal wires (run 018),
+and 0.31 ns at sign-off, which reads the slow corner at 1.12 times the
+nominal capacitance (run 020). It is the outline of release 2.0:
 
 * die 2,185 by 1,457 um (3,183,545 um2, 3:2 with the long side horizontal,
   16.0% below release 1.0);
