@@ -814,8 +814,9 @@ listed below.
 
 Spare groups are placed as in section 10 on a checkerboard of 180 um, from
 the new outline. A site that falls on a macro or its keep-out is moved 12 um
-beyond the macro's nearer edge, because the keep-out holds no rows. Scan has
-16 chains stitched by location, 5,749 flip-flops in release 2.0.
+beyond the macro's nearer edge, because the keep-out holds no rows. Release
+2.0 has 67 groups. Scan has 16 chains stitched by location, 5,749
+flip-flops in release 2.0.
 
 The floorplan check holds the placed design to the utilization range of the
 variant, 63% to 73% (four points below to six above the starting
