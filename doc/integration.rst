@@ -684,8 +684,8 @@ of release 1.1 (run 014).
 Release 2.0 has the ports, registers, clocks, modes, port budgets and
 constraints of release 1.1 on a smaller die, laid out afresh (Barbel-RFC
 specification, section 13). The figures below come from its recording
-sign-off run (run 020). What differs at the boundary from release 1.0 is
-listed below.
+sign-off run (run 020), which its release run (run 021) repeated exactly.
+What differs at the boundary from release 1.0 is listed below.
 
 * The die is 2,185 by 1,457 um (3,183,545 um2) in place of 2,385 by
   1,590 um, and the core 2,144.64 by 1,413.72 um from (20.16, 22.68) um.

@@ -225,3 +225,13 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 701,478 (70.3%)
      - 020_compact_signoff.rst
+   * - 021
+     - 7913156
+     - release run of 2.0, clean checkout (SIGNOFF PASS with ``--release`` for 1.0, 1.1 and 2.0)
+     - +0.313
+     - 0
+     - +0.064
+     - 0 on real tracks
+     - 0 (DRC deck)
+     - 701,478 (70.3%)
+     - 021_release_2_0.rst

@@ -28,8 +28,13 @@ are those of 1.1, synthesized again. The outline was derived at 64%
 utilization (run 017) and then shrunk until channels A and B just hold their
 capture pins (run 018). Its recording sign-off run gave `SIGNOFF PASS
 barbel_rfc-compact: 29 passed`, and every own check passed on its layout and
-netlist (run 020). Its release run from a clean checkout, with `--release`
-on all three configurations, comes next.
+netlist (run 020). Release 2.0 is commit `7913156` (tag `v2.0`). From a
+clean checkout of it, `make signoff RELEASE=1` rebuilt all three releases
+and ran the sign-off command with `--release` on each, which gave `SIGNOFF
+PASS barbel_rfc: 30 passed`, `SIGNOFF PASS barbel_rfc-eco1: 31 passed` and
+`SIGNOFF PASS barbel_rfc-compact: 30 passed`, with every own check passing on
+each and the results of 1.0 and 1.1 equal to those of their release run
+(run 021, `runs/021_release_2_0.rst`).
 
 Release 1.1 is release 1.0 with ECO 1, which adds the read-only flag
 `STATUS.REGION_FAIL` (bit 9), set by every location with an uncorrectable
@@ -62,11 +67,9 @@ with those of the release run of 1.1 (`runs/release_digests.txt`).
 
 ## Status
 
-Releases 1.0 and 1.1 are **signed off**, and release 2.0 passed its
-recording sign-off run. The figures of 1.0 and 1.1 come from run 016, the
-release run of 1.1 from a clean checkout of `35d09f0`, and equal those of
-the recording runs 012 (1.0) and 014 (1.1). Those of 2.0 come from its
-recording run 020 at commit `8c9b851`.
+Releases 1.0, 1.1 and 2.0 are **signed off**. The figures below come from
+run 021, the release run of 2.0 from a clean checkout of `7913156`, and
+equal those of the recording runs 012 (1.0), 014 (1.1) and 020 (2.0).
 
 | Target | Limit | 1.0 | 1.1 | 2.0 |
 |---|---|---|---|---|
@@ -125,7 +128,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, and for release 2.0 its placement, floorplan check, equivalence and early sign-off |
 | `make place` | Synthesis, scan, floorplan, power grid, placement and reset trees |
 | `make fill` | Clock trees, routing, the ECO stage, finishing and the filled GDS |
-| `make signoff` | The three releases to their filled GDS, then side by side for each the whole sign-off run with `--record`, every own check and the hand-off views (logs in `build/signoff_base.log`, `build/signoff_eco1.log` and `build/signoff_compact.log`); `RELEASE=1` runs the release bars instead |
+| `make signoff` | The three releases to their filled GDS, then side by side for each the whole sign-off run with `--record`, every own check and the hand-off views (logs in `build/signoff_base.log`, `build/signoff_eco1.log` and `build/signoff_compact.log`); `RELEASE=1` runs the release bars instead. It takes about 95 minutes and up to 43 GB of memory |
 | `make views` | The hand-off views of 1.0 in `build/views/` (GDS, netlists, SPEF, SDC, LEF, Liberty), and `make views-readback` reads them back |
 | `make spare-map` | The spare-cell map of 1.0 in `build/spare_map.csv` |
 | `make eco1` | Release 1.1: the patched sources, their synthesis, ECO 1 on the final 1.0 database, and its filled GDS |
