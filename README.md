@@ -33,8 +33,8 @@ clean checkout of it, `make signoff RELEASE=1` rebuilt all three releases
 and ran the sign-off command with `--release` on each, which gave `SIGNOFF
 PASS barbel_rfc: 30 passed`, `SIGNOFF PASS barbel_rfc-eco1: 31 passed` and
 `SIGNOFF PASS barbel_rfc-compact: 30 passed`, with every own check passing on
-each and the results of 1.0 and 1.1 equal to those of their release run
-(run 021, `runs/021_release_2_0.rst`).
+each and the results of 1.0 and 1.1 equal to those of the release run of
+1.1 (run 021, `runs/021_release_2_0.rst`).
 
 Release 1.1 is release 1.0 with ECO 1, which adds the read-only flag
 `STATUS.REGION_FAIL` (bit 9), set by every location with an uncorrectable
