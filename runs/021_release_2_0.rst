@@ -15,7 +15,9 @@ chain of release 1.0 also compared 1.0 and 1.1 with the release digests of
 1.1. A release run compares its figures with the committed
 ``runs/signoff.csv`` and allows nothing open. The run took 95 minutes, 27 of
 them to the three filled GDS files. The three sign-off runs side by side
-held up to 43 GB of memory, against 48 GB on this machine.
+held up to 43 GB of memory, against 48 GB on this machine. A swap file of
+16 GB was added to the machine during the run as a guard, and none of it
+was used.
 
 Result
 ------
