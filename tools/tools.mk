@@ -16,8 +16,8 @@ $(SYNTH_DIR)/rtl_files.txt: FORCE
 	mkdir -p $(SYNTH_DIR)
 	echo $(RTL_FILES) | cmp -s - $@ || echo $(RTL_FILES) > $@
 
-$(SYNTH_DIR)/inputs.stamp: $(SYNTH_DIR)/rtl_files.txt FORCE
-	$(call stamp,$@,$(SYNTH_DIR)/rtl_files.txt $(RTL_FILES) tools/synth.tcl constraints/layout.sdc constraints/barbel_rfc.sdc,)
+$(SYNTH_DIR)/inputs.stamp: $(SYNTH_DIR)/rtl_files.txt $(SYNTH_DIR)/period.txt FORCE
+	$(call stamp,$@,$(SYNTH_DIR)/rtl_files.txt $(SYNTH_DIR)/period.txt $(RTL_FILES) tools/synth.tcl $(CONSTRAINT_FILES),)
 
 $(SYNTH_DIR)/barbel_rfc.v: $(SYNTH_DIR)/inputs.stamp
 	rm -rf $(SYNTH_DIR)/stages
