@@ -2,9 +2,9 @@
 # func.sdc    Functional mode of barbel_rfc
 # ---------------------------------------------------------------------------
 
-set core_period 8.70
-set bus_period  20.0
-set shift       0
+source [file join [file dirname [info script]] core_period.tcl]
+set bus_period 20.0
+set shift      0
 
 # functional mode holds test and scan off
 set_case_analysis 0 [get_ports test_mode]

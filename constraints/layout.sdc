@@ -4,9 +4,9 @@
 # scan_en and the BIST enable stay free, so that functional, BIST and shift
 # paths are all repaired at the functional periods.
 
-set core_period 8.70
-set bus_period  20.0
-set shift       0
+source [file join [file dirname [info script]] core_period.tcl]
+set bus_period 20.0
+set shift      0
 
 # test_mode is static and only switches the reset bypass and the clock-gate
 # test enables, whose paths have the 40 ns shift period. It is held off here

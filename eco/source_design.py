@@ -3,7 +3,9 @@
 # ---------------------------------------------------------------------------
 """Writes design.json for a patched copy of rtl/, model/ and tb/.
 
-python3 eco/source_design.py design.json COPY > COPY/design.json
+python3 eco/source_design.py design.json COPY [PERIOD] > COPY/design.json
+
+PERIOD, in ns, replaces the period and target of the first clock.
 """
 
 import json
@@ -24,6 +26,10 @@ def main():
     design["files"] = [moved(path, copy) for path in design["files"]]
     design["bench"]["files"] = [moved(path, copy) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"], copy)
+    if len(sys.argv) > 3:
+        period = float(sys.argv[3])
+        design["clocks"][0]["period_ns"] = period
+        design["clocks"][0]["target_ns"] = period
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
