@@ -32,6 +32,28 @@ SPARE_MAP      := $(abspath $(BUILD))/$(VARIANT)/spare_map.csv
 PICTURE        := $(abspath $(BUILD))/$(VARIANT)/layout.png
 endif
 
+# Release 3.0 is the 133 MHz grade of 2.0: the same sources and outline,
+# synthesized and laid out at its own clk_core period, which the
+# constraints of synthesis and layout read from CLK_CORE_PERIOD. Its sign-off
+# configuration gives the same period to func and mbist, and make
+# check-period compares the two. Trials are variants named fast_*.
+FAST_PERIOD := 7.50
+ifneq ($(filter fast%,$(VARIANT)),)
+SYNTH_DIR      := $(BUILD)/fast/synth
+RTL_FILES      := $(addprefix $(COMPACT_SRC)/,$(shell cat rtl/files.f))
+BENCH_FILES    := $(addprefix $(COMPACT_SRC)/,$(shell cat tb/files.f))
+EQUIV_DIR      := $(realpath $(BUILD))/$(VARIANT)/equivalence
+CHECKS         := $(BUILD)/$(VARIANT)/checks
+SIGNOFF_CONFIG := signoff/barbel_rfc_fast.toml
+SIGNOFF_OUT    := $(BUILD)/$(VARIANT)/signoff
+VIEWS          := $(abspath $(BUILD))/$(VARIANT)/views
+READBACK       := $(abspath $(BUILD))/$(VARIANT)/views_readback
+SPARE_MAP      := $(abspath $(BUILD))/$(VARIANT)/spare_map.csv
+PICTURE        := $(abspath $(BUILD))/$(VARIANT)/layout.png
+BENCH_PERIOD   := +period_ns=$(FAST_PERIOD)
+export CLK_CORE_PERIOD := $(FAST_PERIOD)
+endif
+
 .PHONY: all synth floorplan place check-floorplan check-floorplan-selftest clean
 .PHONY: cts clock-report grt route eco finish timing-report fill density density-check picture layout
 all: place check-floorplan
@@ -39,6 +61,7 @@ all: place check-floorplan
 include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/period.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -72,8 +95,16 @@ $(RESULTS)/1_2_yosys.sdc: $(RESULTS)/constraints.stamp
 	echo "source $(abspath constraints/layout.sdc)" > $@
 	rm -f $(RESULTS)/1_synth.odb
 
-$(RESULTS)/constraints.stamp: FORCE
-	$(call stamp,$@,constraints/layout.sdc constraints/barbel_rfc.sdc,)
+# The constraints read CLK_CORE_PERIOD from the environment, so its value
+# is an input of the stages that read them.
+CONSTRAINT_FILES := constraints/layout.sdc constraints/barbel_rfc.sdc constraints/core_period.tcl
+
+$(RESULTS)/period.txt $(SYNTH_DIR)/period.txt: FORCE
+	mkdir -p $(dir $@)
+	echo "$(CLK_CORE_PERIOD)" | cmp -s - $@ || echo "$(CLK_CORE_PERIOD)" > $@
+
+$(RESULTS)/constraints.stamp: $(RESULTS)/period.txt FORCE
+	$(call stamp,$@,$(CONSTRAINT_FILES) $(RESULTS)/period.txt,)
 
 $(RESULTS)/floorplan.stamp: FORCE
 	$(call stamp,$@,flow/config.mk flow/tracks.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl,$(RESULTS)/2_1_floorplan.odb)
@@ -82,7 +113,7 @@ $(RESULTS)/power.stamp: FORCE
 	$(call stamp,$@,flow/pdn.tcl flow/power_taps.tcl,$(RESULTS)/2_4_floorplan_pdn.odb)
 
 $(RESULTS)/place.stamp: FORCE
-	$(call stamp,$@,flow/config.mk flow/scan_stitch.tcl flow/read_registers.tcl flow/reset_tree.tcl flow/spares.tcl,$(RESULTS)/3_1_place_gp_skip_io.odb)
+	$(call stamp,$@,flow/config.mk flow/scan_stitch.tcl flow/read_registers.tcl flow/reset_tree.tcl flow/start_buffer.tcl flow/parasitics.tcl flow/spares.tcl,$(RESULTS)/3_1_place_gp_skip_io.odb)
 
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/floorplan.stamp $(RESULTS)/power.stamp
 	$(FLOW) floorplan
@@ -98,9 +129,9 @@ $(RESULTS)/3_place.def $(RESULTS)/3_place_equiv.v: place
 # Clock tree, routing and finishing
 # ---------------------------------------------------------------------------
 
-$(RESULTS)/cts.stamp: FORCE
+$(RESULTS)/cts.stamp: $(RESULTS)/period.txt FORCE
 	$(call stamp,$@,flow/backend.mk flow/sram_clock_detach.tcl flow/sram_clock_branch.tcl \
-	    flow/clock_arrival.tcl flow/cts_repair.tcl constraints/layout.sdc constraints/barbel_rfc.sdc,$(RESULTS)/4_1_cts.odb)
+	    flow/clock_arrival.tcl flow/cts_repair.tcl $(CONSTRAINT_FILES) $(RESULTS)/period.txt,$(RESULTS)/4_1_cts.odb)
 
 $(RESULTS)/grt.stamp: FORCE
 	$(call stamp,$@,flow/global_route.tcl,$(RESULTS)/5_1_grt.odb)
@@ -214,6 +245,10 @@ clean:
 
 PLACED_DEF = $(RESULTS)/3_place.def
 
+# Sign-off takes a mode's clk_core period from its configuration alone, so
+# a period that the grade's make exports is taken away here.
+SIGNOFF = env -u CLK_CORE_PERIOD signoff
+
 .PHONY: ci signoff-function eco1-function signoff-early candidate-table
 candidate-table:
 	python3 scripts/gen_candidates.py --check
@@ -228,7 +263,7 @@ eco1-function: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_function -j 8
 
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j 8
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early -j 8
 
 # Every step runs, and the summary line counts them.
 ci:
@@ -246,7 +281,12 @@ ci:
 	    "compact-place=$(MAKE) --no-print-directory compact-place" \
 	    "compact-check-floorplan=$(COMPACT) check-floorplan check-floorplan-selftest" \
 	    "compact-equivalence=$(COMPACT) equivalence" \
-	    "compact-early=$(COMPACT) signoff-early"
+	    "compact-early=$(COMPACT) signoff-early" \
+	    "fast-place=$(MAKE) --no-print-directory fast-place" \
+	    "fast-check-floorplan=$(FAST) check-floorplan check-floorplan-selftest" \
+	    "check-period=$(MAKE) --no-print-directory check-period check-period-selftest" \
+	    "fast-equivalence=$(FAST) equivalence" \
+	    "fast-early=$(FAST) signoff-early"
 
 # ---------------------------------------------------------------------------
 # Layout picture
@@ -274,9 +314,9 @@ SIGNOFF_OUT    ?= $(BUILD)/signoff
 
 .PHONY: power-workloads power-workloads-selftest
 power-workloads:
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_run=test=workload \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_run=test=workload \
 	    --out $(SIGNOFF_OUT)/power_capture -j 8 || true
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_run=test=march \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_run=test=march \
 	    --out $(SIGNOFF_OUT)/power_march -j 8 || true
 	python3 scripts/peak_power.py capture=$(SIGNOFF_OUT)/power_capture/report.json \
 	    march=$(SIGNOFF_OUT)/power_march/report.json
@@ -293,30 +333,41 @@ power-workloads-selftest:
 # ---------------------------------------------------------------------------
 
 # From a clean checkout: the release 1.0 layout to the filled GDS, ECO 1
-# on it and release 2.0 laid out afresh, then for each of the three the
-# whole sign-off run, the project's own checks and the hand-off views, the
-# 1.0 reports of the run record too. The three chains run side by side with
-# five sign-off jobs each, in steps that all run, with a summary line that
-# counts them, and each writes its own log. Each chain is a make of its own
-# without parallel jobs, because its steps run targets that must follow one
-# another. The runs renew runs/signoff.csv; with RELEASE=1 they run the
-# release bars instead, which compare each run with the committed file.
-SIGNOFF_FLAGS = $(if $(RELEASE),--release,--record)
-SIGNOFF_JOBS ?= 8
-CHAIN         = $(MAKE) --no-print-directory SIGNOFF_JOBS=5
+# on it, and releases 2.0 and 3.0 laid out afresh, then for each of the four
+# the whole sign-off run, the project's own checks and the hand-off views,
+# the 1.0 reports of the run record too. The four chains run side by side,
+# each a make of its own without parallel jobs, because its steps run
+# targets that must follow one another. Every step runs, each chain writes
+# its own log, and a summary line counts its steps. Only two whole sign-off
+# runs fit in the machine's 48 GB at once (three side by side reached 43 GB
+# in run 021), so those and the power runs take one of two slots. The used
+# memory is sampled every 20 s, and its peak is printed at the end. The runs
+# renew runs/signoff.csv; with RELEASE=1 they run the release bars instead,
+# which compare each run with the committed file.
+SIGNOFF_FLAGS  = $(if $(RELEASE),--release,--record)
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_SLOTS ?= 2
+SLOT           = scripts/run_slot.sh $(abspath $(BUILD))/signoff_slots $(SIGNOFF_SLOTS)
+CHAIN          = $(MAKE) --no-print-directory SIGNOFF_JOBS=5
+CHAINS         = base eco1 compact fast
+CHAIN_LOGS     = $(foreach chain,$(CHAINS),$(BUILD)/signoff_$(chain).log)
 
 .PHONY: signoff signoff-base
-signoff: fill eco1 compact
-	@echo "signoff: logs in $(BUILD)/signoff_base.log, $(BUILD)/signoff_eco1.log and $(BUILD)/signoff_compact.log"
-	$(CHAIN) signoff-base > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
-	$(CHAIN) signoff-eco1 > $(BUILD)/signoff_eco1.log 2>&1 & eco=$$!; \
-	$(CHAIN) signoff-compact > $(BUILD)/signoff_compact.log 2>&1; compact=$$?; \
-	wait $$base; base=$$?; wait $$eco; eco=$$?; \
-	grep -E "^(===|ci:|SIGNOFF)" $(BUILD)/signoff_base.log $(BUILD)/signoff_eco1.log $(BUILD)/signoff_compact.log; \
-	[ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$compact -eq 0 ]
+signoff: fill eco1 compact fast
+	@echo "signoff: logs in $(CHAIN_LOGS)"
+	rm -rf $(BUILD)/signoff_slots
+	while true; do free -m | awk '/^Mem:/ {print $$3}'; sleep 20; done > $(BUILD)/signoff_memory.txt & sampler=$$!; \
+	start=$$(date +%s); pids=""; \
+	for chain in $(CHAINS); do $(CHAIN) signoff-$$chain > $(BUILD)/signoff_$$chain.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	kill $$sampler; \
+	grep -E "^(===|ci:|SIGNOFF)" $(CHAIN_LOGS); \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, peak memory in use" \
+	    "$$(sort -n $(BUILD)/signoff_memory.txt | tail -1) MB"; \
+	exit $$status
 
-# Releases 1.0 and 1.1 rebuild exactly: their final DEFs and filled GDS
-# files must equal those of the release run of 1.1.
+# Releases 1.0, 1.1 and 2.0 rebuild exactly: their final DEFs and filled
+# GDS files must equal those of their release runs.
 DIGESTS_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc
 
 .PHONY: release-digests release-digests-selftest
@@ -331,12 +382,12 @@ release-digests-selftest:
 
 signoff-base:
 	scripts/ci_steps.sh \
-	    "signoff=signoff run signoff/barbel_rfc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/barbel_rfc -j $(SIGNOFF_JOBS)" \
+	    "signoff=$(SLOT) $(SIGNOFF) run signoff/barbel_rfc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/barbel_rfc -j $(SIGNOFF_JOBS)" \
 	    "check-floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest" \
 	    "check-scan=$(MAKE) --no-print-directory check-scan SCAN_STAGE=final check-scan-selftest" \
 	    "check-reset-x=$(MAKE) --no-print-directory check-reset-x check-reset-x-selftest" \
 	    "check-bist-netlist=$(MAKE) --no-print-directory check-bist-netlist BIST_STAGE=final check-bist-netlist-selftest" \
-	    "power-workloads=$(MAKE) --no-print-directory power-workloads power-workloads-selftest" \
+	    "power-workloads=$(SLOT) $(MAKE) --no-print-directory power-workloads power-workloads-selftest" \
 	    "density=$(MAKE) --no-print-directory density" \
 	    "reports=$(MAKE) --no-print-directory timing-report clock-report picture" \
 	    "spare-map=$(MAKE) --no-print-directory spare-map spare-map-selftest" \
@@ -401,7 +452,7 @@ views:
 	for corner in $(VIEW_CORNERS); do \
 	    $(FLOW) run RUN_SCRIPT=$(abspath flow/timing_report.tcl) RUN_LOG_NAME_STEM=7_4_views_timing_$$corner \
 	        TIMING_DB=$(RESULTS)/6_final.odb TIMING_SPEF=$(VIEWS)/barbel_rfc_$$corner.spef \
-	        TIMING_STEM=views_$${corner}_timing || exit 1; \
+	        TIMING_SPEF_CORNER=$$corner TIMING_STEM=views_$${corner}_timing || exit 1; \
 	done
 	ls -l $(VIEWS)
 
@@ -499,13 +550,68 @@ compact-spare-map: compact
 # four-state reset check on its final netlist.
 signoff-compact:
 	scripts/ci_steps.sh \
-	    "signoff-compact=signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/compact/signoff/barbel_rfc_compact -j $(SIGNOFF_JOBS)" \
+	    "signoff-compact=$(SLOT) $(SIGNOFF) run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/compact/signoff/barbel_rfc_compact -j $(SIGNOFF_JOBS)" \
 	    "compact-check-floorplan=$(COMPACT) check-floorplan check-floorplan-selftest" \
 	    "compact-check-scan=$(COMPACT) check-scan SCAN_STAGE=final check-scan-selftest" \
 	    "compact-check-reset-x=$(COMPACT) check-reset-x RESET_X_FILES=$(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/compact/6_final.v" \
 	    "compact-check-bist-netlist=$(COMPACT) check-bist-netlist BIST_STAGE=final check-bist-netlist-selftest" \
-	    "compact-power-workloads=$(COMPACT) power-workloads" \
+	    "compact-power-workloads=$(SLOT) $(COMPACT) power-workloads" \
 	    "compact-density=$(COMPACT) density-check" \
 	    "compact-reports=$(COMPACT) timing-report clock-report picture" \
 	    "compact-spare-map=$(COMPACT) spare-map spare-map-selftest" \
 	    "compact-views=$(COMPACT) views views-readback"
+
+# ---------------------------------------------------------------------------
+# Release 3.0, the 133 MHz grade
+# ---------------------------------------------------------------------------
+
+# The grade takes the sources of 2.0. Its design.json names them and gives
+# the grade's clk_core period and target.
+FAST        = $(MAKE) --no-print-directory VARIANT=fast
+FAST_CONFIG = signoff/barbel_rfc_fast.toml
+FAST_DESIGN = $(BUILD)/fast/design.json
+
+.PHONY: fast-source fast-synth fast-place fast fast-views fast-spare-map signoff-fast
+fast-source: eco-source
+	mkdir -p $(dir $(FAST_DESIGN))
+	python3 eco/source_design.py design.json $(COMPACT_SRC) $(FAST_PERIOD) > $(FAST_DESIGN).new
+	cmp -s $(FAST_DESIGN).new $(FAST_DESIGN) || cp $(FAST_DESIGN).new $(FAST_DESIGN)
+	rm -f $(FAST_DESIGN).new
+
+fast-synth: fast-source
+	$(FAST) synth
+
+fast-place: fast-source
+	$(FAST) place
+
+fast: fast-source
+	$(FAST) fill
+
+fast-views: fast
+	$(FAST) timing-report views views-readback
+
+fast-spare-map: fast
+	$(FAST) spare-map
+
+# The own checks of 2.0 on the grade's layout and netlist, and the period
+# check on every configuration. Sign-off itself runs from here, outside the
+# variant's make, so that CLK_CORE_PERIOD reaches its modes only from the
+# configuration.
+signoff-fast:
+	scripts/ci_steps.sh \
+	    "signoff-fast=$(SLOT) $(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/fast/signoff/barbel_rfc_fast -j $(SIGNOFF_JOBS)" \
+	    "check-period=$(MAKE) --no-print-directory check-period check-period-selftest" \
+	    "fast-check-floorplan=$(FAST) check-floorplan check-floorplan-selftest" \
+	    "fast-check-scan=$(FAST) check-scan SCAN_STAGE=final check-scan-selftest" \
+	    "fast-check-reset-x=$(FAST) check-reset-x RESET_X_FILES=$(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/fast/6_final.v" \
+	    "fast-check-bist-netlist=$(FAST) check-bist-netlist BIST_STAGE=final check-bist-netlist-selftest" \
+	    "fast-power-workloads=$(SLOT) $(FAST) power-workloads" \
+	    "fast-density=$(FAST) density-check" \
+	    "fast-reports=$(FAST) timing-report clock-report picture" \
+	    "fast-spare-map=$(FAST) spare-map spare-map-selftest" \
+	    "fast-views=$(FAST) views views-readback"
+
+# the picture of release 3.0
+doc/layout_fast.png: fast
+	$(FAST) picture
+	convert $(BUILD)/fast/layout.png -resize 800x -colors 64 $@

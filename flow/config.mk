@@ -91,17 +91,35 @@ export TNS_END_PERCENT                = 100
 include $(FLOW_SCRIPTS)backend.mk
 
 # ---------------------------------------------------------------------------
-# Release 2.0 (flow variant compact)
+# Releases 2.0 and 3.0 (flow variants compact and fast)
 # ---------------------------------------------------------------------------
 
-# The compact outline, derived in the specification's derivative section.
-# Trials of it run as variants named compact_*, with any setting given on
-# the command line.
-ifneq ($(filter compact%,$(FLOW_VARIANT)),)
+# The compact outline, derived in the specification's derivative section,
+# also holds the 133 MHz grade. Trials run as variants named compact_* and
+# fast_*, with any setting given on the command line.
+ifneq ($(filter compact% fast%,$(FLOW_VARIANT)),)
 export DIE_AREA              = 0 0 2185 1457
 export CORE_AREA             = 20 20 2165 1437
 export FLOORPLAN_BANK8       = west
 export FLOORPLAN_CHANNEL_C   = 120
 export FLOORPLAN_UTILIZATION = 0.63 0.73
 export PLACE_DENSITY         = 0.62
+endif
+
+# The grade repairs at the sign-off corner's parasitics: every capacitance
+# of the flow's wire estimate and extraction scaled by the kit's spread,
+# 1.12 at slow and 0.88 at fast, as sign-off reads them. It repairs to a
+# setup margin, gives vd_start a strong port buffer and builds the clock
+# tree from buffers of size 4 and up, which cut its levels and insertion
+# delay. The period is set in the Makefile, which also gives it to
+# synthesis.
+ifneq ($(filter fast%,$(FLOW_VARIANT)),)
+export REPAIR_CAPACITANCE_SCALE = 1.12 0.88
+export LAYER_PARASITICS_FILE    = $(FLOW_SCRIPTS)parasitics.tcl
+export SETUP_SLACK_MARGIN       = 0.2
+export SLEW_MARGIN              = 20
+export CAP_MARGIN               = 20
+export PRE_RESIZE_TCL           = $(FLOW_SCRIPTS)start_buffer.tcl
+export CTS_BUF_LIST             = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export ECO_SETUP_MARGIN         = 0.1
 endif

@@ -33,20 +33,30 @@ proc worst {check scene} {
 
 # Extraction reaches timing through a SPEF written and read back. Slew and
 # load are given as the least slack over all pins, as a share of the limit.
+# With REPAIR_CAPACITANCE_SCALE each corner reads a copy whose capacitance
+# unit is scaled, as sign-off reads the nominal extraction.
 proc measure {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-    read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    if {[info exists ::env(REPAIR_CAPACITANCE_SCALE)]} {
+        foreach corner {slow fast} scale $::env(REPAIR_CAPACITANCE_SCALE) {
+            set spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+            exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $::env(RESULTS_DIR)/5_4_eco.spef > $spef
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+    }
     set electrical [expr {min([sta::max_slew_check_slack_limit], [sta::max_capacitance_check_slack_limit])}]
-    list [worst max slow] [worst min fast] [check_antennas] $electrical
+    list [worst max slow] [worst min fast] [check_antennas] $electrical [sta::max_fanout_violation_count]
 }
 
-lassign [measure] setup hold antennas electrical
-note $log [format "eco: before  setup %.3f ns, hold %.3f ns, antenna nets %d, slew and load slack %.0f%%" \
-    $setup $hold $antennas [expr {100 * $electrical}]]
+lassign [measure] setup hold antennas electrical fanouts
+note $log [format "eco: before  setup %.3f ns, hold %.3f ns, antenna nets %d, slew and load slack %.0f%%, fanout misses %d" \
+    $setup $hold $antennas [expr {100 * $electrical}] $fanouts]
 
-if {$setup >= $setup_aim && $hold >= $hold_aim && $antennas == 0 && $electrical >= $electrical_aim} {
+if {$setup >= $setup_aim && $hold >= $hold_aim && $antennas == 0 && $electrical >= $electrical_aim && $fanouts == 0} {
     note $log [format "eco: nothing to fix (aims: setup %.3f ns, hold %.3f ns, no antenna net, slew and load slack %.0f%%)" \
         $setup_aim $hold_aim [expr {100 * $electrical_aim}]]
     close $log
@@ -74,7 +84,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-if {$electrical < $electrical_aim} {
+if {$electrical < $electrical_aim || $fanouts > 0} {
     repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 }
 if {$setup < $setup_aim} {
@@ -126,8 +136,8 @@ global_connect
 # Result
 # ---------------------------------------------------------------------------
 
-lassign [measure] setup hold antennas electrical
-note $log [format "eco: after   setup %.3f ns, hold %.3f ns, antenna nets %d, slew and load slack %.0f%%" \
-    $setup $hold $antennas [expr {100 * $electrical}]]
+lassign [measure] setup hold antennas electrical fanouts
+note $log [format "eco: after   setup %.3f ns, hold %.3f ns, antenna nets %d, slew and load slack %.0f%%, fanout misses %d" \
+    $setup $hold $antennas [expr {100 * $electrical}] $fanouts]
 close $log
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

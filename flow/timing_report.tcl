@@ -9,8 +9,22 @@ read_db $::env(TIMING_DB)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(TIMING_SPEF)]} {
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+# A grade that repairs at the sign-off corners reads the flow's nominal
+# extraction with each corner's capacitance scaled, as sign-off does. A
+# view's parasitics (TIMING_SPEF_CORNER) are already scaled.
+if {[info exists ::env(TIMING_SPEF)] && [info exists ::env(REPAIR_CAPACITANCE_SCALE)]
+    && ![info exists ::env(TIMING_SPEF_CORNER)]} {
+    foreach corner {slow fast} scale $::env(REPAIR_CAPACITANCE_SCALE) {
+        set spef $::env(OBJECTS_DIR)/$::env(TIMING_STEM)_$corner.spef
+        exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $::env(TIMING_SPEF) > $spef
+        read_spef -corner $corner $spef
+    }
+} elseif {[info exists ::env(TIMING_SPEF)]} {
     read_spef $::env(TIMING_SPEF)
 } else {
     estimate_parasitics -placement
