@@ -141,11 +141,11 @@ eco1-spare-map:
 .PHONY: signoff-eco1
 signoff-eco1:
 	scripts/ci_steps.sh \
-	    "signoff-eco1=signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/barbel_rfc_eco1 -j $(SIGNOFF_JOBS)" \
+	    "signoff-eco1=$(SLOT) $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/barbel_rfc_eco1 -j $(SIGNOFF_JOBS)" \
 	    "eco1-check-scan=$(MAKE) --no-print-directory eco1-check-scan" \
 	    "eco1-check-reset-x=$(MAKE) --no-print-directory eco1-check-reset-x" \
 	    "eco1-check-bist-netlist=$(MAKE) --no-print-directory eco1-check-bist-netlist" \
-	    "eco1-power-workloads=$(MAKE) --no-print-directory eco1-power-workloads" \
+	    "eco1-power-workloads=$(SLOT) $(MAKE) --no-print-directory eco1-power-workloads" \
 	    "eco1-density=$(MAKE) --no-print-directory eco1-density" \
 	    "eco1-spare-map=$(MAKE) --no-print-directory eco1-spare-map" \
 	    "eco1-views=$(MAKE) --no-print-directory eco1-views" \
