@@ -21,7 +21,9 @@ reader who had no part in it, who worked the area, pin, track, timing,
 spare and scan cases through it on the trial layouts before the floorplan
 was committed. The drop and the density windows could not be worked then,
 since no sign-off run of the outline existed, and the sign-off run of
-release 2.0 covers both. Each finding is
+release 2.0 covers both. The T rows cover release 3.0, the 133 MHz grade
+(specification, section 14), from the review of the plan's speed grade.
+Each finding is
 listed below with its failing case, its severity, the fix now in the
 specification and the testbench run or flow run that covers it. Bench runs are
 named by their plusargs (tb/README.rst).
@@ -277,3 +279,47 @@ named by their plusargs (tb/README.rst).
      - The derivative's configuration holds the outline taken,
        3,183,545 um2, as its die-area goal
      - Sign-off ``goals`` of release 2.0
+   * - T1
+     - func, mbist and the layout constraints each set the period before
+       sourcing the shared constraints, so a period given as a mode variable
+       was overwritten. With func at 7.50 ns and mbist left at 8.70 ns,
+       every sign-off check would pass with the March broadcast timed at
+       8.70 ns
+     - high
+     - One period setting (``constraints/core_period.tcl``, 8.70 ns unless
+       ``CLK_CORE_PERIOD`` is set) is read by func, mbist and the layout
+       constraints, and release 3.0's configuration gives 7.50 ns to both
+       functional modes. Shift keeps 40 ns
+     - ``make check-period`` in CI on all four configurations, with its
+       selftest on a configuration whose mbist mode is left at 8.70 ns
+   * - T2
+     - The plan gave the SRAM read 1.4 ns and an address path 5.5 ns. On
+       the routed 1.0 log read the logic after the SRAM output gets 0.79 ns
+       at 7.50 ns, and the address and data setup at slow is negative, so
+       the lead would have been shortened on the wrong side
+     - medium
+     - Section 14 derives the read, input and enable budgets and the SRAM
+       clock lead pin by pin from the Liberty, with signs, clock-branch OCV
+       and register setup
+     - Sign-off slack of release 3.0 on the SRAM read and input paths in
+       every mode (run 026)
+   * - T3
+     - ``vd_start`` has 4.35 ns of input delay, so about 2.3 ns remain at
+       7.50 ns for at least 805 um to the sequencer's lane enables, and on
+       2.0 a size-1 buffer on the port net took 0.68 ns
+     - medium
+     - ``vd_start`` gets a size-16 buffer at its pin, which repair keeps
+       (run 023 showed placement's repair folding the port buffer away)
+     - Port-path slack and the port-buffer item of sign-off
+       ``electrical`` in func and mbist (runs 025 and 026)
+   * - T4
+     - The repair hits to both bank columns and the register read-back
+       keep about 1.13 ns at 8.70 ns and would miss at 7.50 ns, with a
+       size-1 NAND3 driving 0.125 pF at 1.69 ns slew, a case the levers left
+       out
+     - medium
+     - Every path that would fail at 7.50 ns was listed from sign-off's
+       parasitics first (run 022), and the flow repairs at those parasitics
+       to a 0.2 ns margin, so weak cells on long wires are sized where they
+       miss
+     - Runs 022 to 025 and sign-off slack of release 3.0 (run 026)
