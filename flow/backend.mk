@@ -21,6 +21,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)cts_repair.tcl
 # 0.01 ns of it, so the branch is built for the sum.
 export SRAM_CLOCK_LEAD       = 0.8
 export SRAM_CLOCK_TREE_SHIFT = 0.09
+export SRAM_CLOCK_REPEATER   = sg13g2_buf_8
 
 # ---------------------------------------------------------------------------
 # Repair after the tree

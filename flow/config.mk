@@ -121,5 +121,13 @@ export SLEW_MARGIN              = 20
 export CAP_MARGIN               = 20
 export PRE_RESIZE_TCL           = $(FLOW_SCRIPTS)start_buffer.tcl
 export CTS_BUF_LIST             = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# The SRAM clock lead is derived in the specification's grade section: 1.0 ns
+# at slow, between the SRAM inputs' hold at fast (0.85 ns) and the enables'
+# setup at slow (1.35 ns). The register tree of size-4 buffers and up
+# arrives at about 1.7 ns, so the branch is built of size-16 buffers to
+# reach the SRAMs early enough.
+export SRAM_CLOCK_LEAD          = 1.0
+export SRAM_CLOCK_REPEATER      = sg13g2_buf_16
 export ECO_SETUP_MARGIN         = 0.1
 endif

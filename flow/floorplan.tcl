@@ -101,8 +101,9 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # ---------------------------------------------------------------------------
 
 # The SRAM's clock-to-output takes 6.5 of the 8.7 ns, so every flop that
-# DOUT drives directly is held in a strip along that macro's pin edge. The
-# strip is inclusive: other cells may share it.
+# DOUT drives, directly or through a buffer that synthesis added, is held in
+# a strip along that macro's pin edge. The strip is inclusive: other cells
+# may share it.
 set strip_depth 40.0
 set dbu_depth   [expr {round($strip_depth * $dbu)}]
 set dbu_halo    [expr {round($halo_y * $dbu)}]
@@ -120,10 +121,21 @@ foreach inst [concat [dict values $banks] [list $log_sram]] {
     set members 0
     foreach iterm [$inst getITerms] {
         if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[[$load getMTerm] getName] ne "D"} continue
-            $group addInst [$load getInst]
-            incr members
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set cell [$load getInst]
+                if {[[$load getMTerm] getName] eq "D"} {
+                    $group addInst $cell
+                    incr members
+                } elseif {[$cell findITerm A] ne "NULL" && [llength [$cell getITerms]] <= 4} {
+                    foreach term [$cell getITerms] {
+                        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend nets [$term getNet] }
+                    }
+                }
+            }
         }
     }
     puts "floorplan: [$inst getName] holds $members read registers beside its pins"

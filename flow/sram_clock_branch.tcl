@@ -61,7 +61,7 @@ proc place_buffer {block master name x y input output} {
     return $inst
 }
 
-set repeater [$db findMaster sg13g2_buf_8]
+set repeater [$db findMaster $::env(SRAM_CLOCK_REPEATER)]
 set root_net [odb::dbNet_create $block sram_clock_root]
 $root_net setSigType CLOCK
 # cells and nets share one name space in the netlist, so the cells carry a suffix
