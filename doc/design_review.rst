@@ -23,6 +23,9 @@ was committed. The drop and the density windows could not be worked then,
 since no sign-off run of the outline existed, and the sign-off run of
 release 2.0 covers both. The T rows cover release 3.0, the 133 MHz grade
 (specification, section 14), from the review of the plan's speed grade.
+F1 to F6 come from a reading of section 14 by a reader who had no part in
+it, who recomputed its budgets and timed the grade's routed layout and
+release 2.0's database at 7.50 ns on the sign-off corner's parasitics.
 Each finding is
 listed below with its failing case, its severity, the fix now in the
 specification and the testbench run or flow run that covers it. Bench runs are
@@ -323,3 +326,56 @@ named by their plusargs (tb/README.rst).
        to a 0.2 ns margin, so weak cells on long wires are sized where they
        miss
      - Runs 022 to 025 and sign-off slack of release 3.0 (run 026)
+   * - F1
+     - The lead window's lower edge of 0.85 ns came from input hold alone.
+       The worst read of release 2.0 (bank 6 to ``rd_q``, 0.87 ns and
+       0.45 ns of setup) needs 1.05 ns, so it would miss by 0.20 ns at the
+       edge and by 0.05 ns at the 1.0 ns aim
+     - medium
+     - The lower edge is the larger of the hold and read bounds, and the
+       routed leads must lie within 1.08 to 1.35 ns. The grade's worst read
+       needs about 0.44 ns, since its read registers lie in the strips
+     - Sign-off slack of release 3.0 on the SRAM reads (run 026, routed
+       leads 1.157 to 1.302 ns)
+   * - F2
+     - The hold bound was worked for SRAM clock branches of three or more
+       stages, but six SRAMs of the grade sit behind two ``sg13g2_buf_16``
+       stages, whose lead shrinks to 0.25 ns at fast from 0.85 ns at slow
+       against the 0.32 ns needed
+     - medium
+     - The bound is given per branch kind, about 1.0 ns for two stages and
+       1.08 ns for one, within the window of F1
+     - Sign-off hold of release 3.0 at fast in every mode (run 026)
+   * - F3
+     - Section 14.5 said that a tree of size-4 buffers and up cuts levels
+       and insertion delay. The grade's registers sit behind 10 to 14
+       buffers and arrive at 1.978 ns at slow, against 1.981 ns on
+       release 2.0
+     - medium
+     - The section gives the measured tree and claims no cut. The size-4
+       tree is kept because it takes the size-2 buffers out of the trunk
+     - ``make VARIANT=fast clock-report`` (run 026)
+   * - F4
+     - Figures of sections 14.2 to 14.6 taken from release 2.0's database
+       (the enable path of 4.76 ns, the tree means, the port slacks, the
+       hold-buffer split) were cited to run 021, whose record does not hold
+       them. Re-timed on that database they differ by up to 0.09 ns
+     - low
+     - Open. The re-timed values are listed in run 026 beside those of the
+       section, and the section's figures still cite run 021
+     - Run 026
+   * - F5
+     - The input budgets were worked at the 1.0 ns aim, while the routed
+       leads reach 1.30 ns and the window 1.35 ns, where every budget is
+       0.35 ns shorter
+     - low
+     - Section 14.3 gives the budgets at the window's upper edge (enables
+       4.76 ns), which the grade meets with 1.58 ns to spare
+     - Sign-off slack of release 3.0 on the SRAM enables (run 026)
+   * - F6
+     - The hold bound left out the BIST inputs, which have the same checks
+       on shorter paths. Release 2.0 has at least 114 hold cells on them
+       and the grade 3
+     - low
+     - Section 14.3 expects a few hold buffers on the BIST inputs
+     - Sign-off hold in mbist (run 026)

@@ -550,8 +550,8 @@ Barbel-RFC flow, section 1).
    * - ``make clock-report``, ``make timing-report``
      - Insertion delay, SRAM lead and timing of each stage
    * - ``make signoff``
-     - Releases 1.0, 1.1 and 2.0 to their filled GDS, and for each the
-       whole sign-off run and every own check
+     - Releases 1.0, 1.1, 2.0 and 3.0 to their filled GDS, and for each
+       the whole sign-off run and every own check
    * - ``make density``
      - The kit's density rules on the filled GDS
    * - ``make power-workloads``
@@ -576,6 +576,13 @@ Barbel-RFC flow, section 1).
    * - ``make compact-views``, ``make compact-spare-map``
      - The hand-off views of release 2.0 in ``build/compact/views``, and
        its spare-cell map in ``build/compact/spare_map.csv``
+   * - ``make fast``
+     - Release 3.0: the sources of release 2.0, their synthesis at 7.50 ns
+       and the whole flow on the compact outline, with the filled GDS in
+       ``build/flow/results/ihp-sg13g2/barbel_rfc/fast``
+   * - ``make fast-views``, ``make fast-spare-map``
+     - The hand-off views of release 3.0 in ``build/fast/views``, and its
+       spare-cell map in ``build/fast/spare_map.csv``
 
 11 Engineering changes
 ======================
@@ -866,3 +873,33 @@ capacitance at the slow corner, and sign-off's slack on it (+0.313 ns) lies
 hand-off views of release 2.0 are written by ``make compact-views`` into
 ``build/compact/views``, and its spare-cell map by ``make compact-spare-map``
 into ``build/compact/spare_map.csv``.
+
+13 Release 3.0, 133 MHz grade
+=============================
+
+Release 3.0 has the ports, registers, modes, port budgets and outline of
+release 2.0 with ``clk_core`` at 7.50 ns (Barbel-RFC specification,
+section 14). The figures below come from its recording sign-off run (run
+026). What differs at the boundary from release 2.0 is listed below.
+
+* ``clk_core`` has a period of 7.50 ns in func and mbist. Scan shift stays
+  at 40 ns and ``hclk`` at 20 ns.
+* The port delays stay in ns (section 3), so the block keeps 4.0 ns after
+  the capture inputs, 3.15 ns after ``vd_start`` and 3.15 ns before
+  ``cap_ready`` and the verdict outputs.
+* ``vd_start`` enters a fixed ``sg13g2_buf_16`` at its pin, whose input
+  presents 15.9 fF at slow.
+* Every pin keeps the edge, layer and position of release 2.0, and the ten
+  supply taps are those of section 12.2. The PINS sections of the two final
+  DEFs are equal line for line apart from net names, and the tap lists are
+  equal (run 026).
+
+The register arrivals of release 3.0 are not yet tabled here. On the
+sign-off corner's parasitics the register tree's mean arrival at slow is
+1.978 ns, and the SRAM clock pins lead it by 1.157 to 1.302 ns (run 026).
+
+The main figures of release 3.0 are compared with those of release 2.0 in
+the specification's grade section (section 14.8). The hand-off views of
+release 3.0 are written by ``make fast-views`` into ``build/fast/views``,
+and its spare-cell map by ``make fast-spare-map`` into
+``build/fast/spare_map.csv``.

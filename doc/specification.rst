@@ -833,3 +833,385 @@ The scripts are shared and find every object by query, so releases 1.0 and
 most 3,337,000 um2 (12% below release 1.0). Its sign-off configuration holds
 the outline taken, 3,183,545 um2, as a goal, so that no other outline passes
 with the pin and tap positions of sections 13.4 and 13.5.
+
+14 Speed grade: 133 MHz (release 3.0)
+======================================
+
+Release 3.0 is a speed grade of release 2.0. It carries the function of
+release 1.1 on the compact outline of section 13 with ``clk_core`` at
+7.50 ns (133 MHz) at the slow corner (1.08 V, 125 C) in place of 8.70 ns.
+The sources are those of section 13.1, synthesized and laid out at the new
+period. Releases 1.0, 1.1 and 2.0 stay as they are.
+
+14.1 Grade and what stays
+-------------------------
+
+Every port behaves as in release 1.1, cycle by cycle. A verdict leaves 5
+cycles after its read request, a region takes 519 cycles, ``vd_start`` is
+sampled in its cycle, and the ready, busy and reset rules of sections 5 and
+7 are unchanged. The timing modes of the grade are listed below, with the
+case analysis of section 7.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``hclk``
+   * - ``func``
+     - 7.50 ns
+     - 20.0 ns
+   * - ``mbist``
+     - 7.50 ns
+     - 20.0 ns
+   * - ``shift``
+     - 40.0 ns
+     - 40.0 ns
+
+The uncertainties (260 ps for setup and 50 ps for hold on ``clk_core``,
+600 ps and 50 ps on ``hclk``), the 5% on-chip variation, the port budgets
+in ns, the 1.6% drop limit, the 16 scan chains, the 200 um spare rule, fill,
+the grid and the taps are those of release 2.0. The clock-domain crossings
+keep their bound of the faster period, which becomes 7.50 ns. The testbench
+runs unchanged with ``+period_ns=7.50``, where the common period of the two
+clocks is 60 ns (1.74 us at 8.70 ns). A region then takes
+``519 x 7.50 ns = 3.89 us`` in place of 4.52 us.
+
+14.2 SRAM read and input budgets
+--------------------------------
+
+The SRAM read sets the grade. In the routed release 1.0 (run 016) the clock
+pin of the log SRAM is reached at 0.89 ns at slow and its output changes at
+7.71 ns, which is 6.82 ns of clock-to-output with on-chip variation. The
+host data register that takes the read is clocked at 1.60 ns and has
+0.34 ns of setup. Logic and wire after the SRAM output therefore get
+``7.50 + 1.60 - 0.26 - 0.34 - 7.71 = 0.79`` ns at 7.50 ns, of which the
+release 1.0 path uses 0.59 ns, and -0.04 ns at 6.67 ns (150 MHz). At
+150 MHz the log read cannot be met with that lead of the SRAM clock, and
+section 14.3 shows that no other lead meets both the reads and the
+enables, which is why the grade is 133 MHz.
+
+The checks of the SRAM Liberty files of the kit are listed below against
+``A_CLK``, with their signs. Setup is given at slow and hold at fast, over
+the whole range of data slews and for clock slews up to 0.11 ns at slow and
+0.03 ns at fast, as at the SRAM clock pins of release 2.0. The BIST pins
+have the same checks against ``A_BIST_CLK``, and the 512x32 macro has those
+of the 512x64 macro except for data and mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setup at slow (ns)
+     - Hold at fast (ns)
+   * - ``A_ADDR``
+     - -0.83 to -0.07
+     - -0.01 to +0.35
+   * - ``A_DIN``, ``A_BM`` (512x64)
+     - -0.97 to -0.31
+     - +0.07 to +0.41
+   * - ``A_DIN``, ``A_BM`` (512x32)
+     - -0.82 to -0.22
+     - +0.04 to +0.36
+   * - ``A_MEN``
+     - +0.23 to +0.97
+     - -0.14 to +0.19
+   * - ``A_WEN``
+     - +0.22 to +0.97
+     - -0.14 to +0.18
+   * - ``A_REN``
+     - -0.16 to +0.65
+     - -0.12 to +0.20
+
+Clock-to-output at slow is 6.27 to 6.73 ns, and 6.49 ns at the load of the
+log read above. Address, data and mask may therefore arrive after the SRAM
+clock edge, while the write and memory enables must arrive ahead of it.
+
+An input path runs from its register's clock pin to the SRAM pin. With the
+SRAM clock a lead ``L`` ahead of the registers (section 14.3) and 0.16 ns of
+on-chip variation on the clock branches that the register and the SRAM do
+not share (section 14.5), it gets ``7.50 - L - 0.26 - 0.16 - setup``. The
+budgets at the lead's aim of 1.0 ns are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Register clock pin to SRAM pin (ns)
+   * - ``A_ADDR``
+     - 6.15 to 6.91
+   * - ``A_DIN``, ``A_BM``
+     - 6.30 to 7.05
+   * - ``A_MEN``, ``A_WEN``
+     - 5.11 to 5.86
+   * - ``A_REN``
+     - 5.43 to 6.24
+
+The longest enable path of release 2.0 takes 4.76 ns. Its longest address
+path, from the capture valid register north of the center to bank 3, takes
+7.71 ns over about 2 mm of wire, and its longest mask path, from the bank
+write enable register to bank 3, 7.01 ns. Timed at 7.50 ns on the layout
+and sign-off parasitics of run 021, they miss by 0.89 ns and 0.13 ns. Both
+are wire with little logic, so they are closed by buffering in the layout
+of the grade and not by a shorter lead.
+
+14.3 SRAM clock lead
+--------------------
+
+The SRAM clock pins are clocked ahead of the register tree's mean arrival,
+so that the functional inputs meet hold at fast with few delay cells, and
+the reads gain the same time. The BIST inputs have the same hold checks on
+shorter paths, and a few hold buffers on them are expected (3 in run 026). The lead is counted at slow on the routed layout, from the
+register tree's mean arrival to each SRAM clock pin. Releases 1.0 and 2.0
+aim at 0.8 ns, and their routed leads lie between 0.96 and 1.03 ns (run
+016) and between 0.83 and 1.12 ns (run 021). Below, ``R`` and ``S`` are the
+clock arrivals of a register and of an SRAM, ``t_cq + d`` is an input path
+from the register's clock pin to the SRAM pin, and ``d + su`` is the wire,
+logic and register setup of a read after the SRAM output. The three checks
+that bound the lead are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 44
+
+   * - Check
+     - Corner
+     - Lead at slow (ns)
+     - Set by
+   * - Input hold
+     - fast
+     - at least 0.85
+     - Data and mask pins on their shortest paths (0.19 ns)
+   * - Read setup
+     - slow
+     - at least ``d + su - 0.27``
+     - 0.66 to 1.05 for the reads of releases 1.0 and 2.0
+   * - Enable setup
+     - slow
+     - at most 1.35
+     - Longest enable path (4.76 ns) at the largest enable setup (0.97 ns)
+
+An input meets hold when ``0.95 R + t_cq + d >= 1.05 S + 0.05 + hold``, so
+the lead at fast must be at least ``hold + 0.05 + 0.05 (R + S) - (t_cq +
+d)``. The shortest input paths of release 2.0 at fast are a clock-to-Q of
+0.12 to 0.14 ns (``sg13g2_sdfrbpq_1``) and one gate, 0.19 to 0.20 ns in
+all, for example from ``u_verdict.rec_count_q[8]`` to ``A_DIN[42]`` of the
+log SRAM and from ``u_capture.wr_mask_q[262]`` to ``A_BM[6]`` of bank 4
+(run 021). The register tree is reached at 0.83 ns at fast and the SRAM
+clock pins at 0.39 to 0.60 ns, so the variation term is 0.06 to 0.07 ns.
+Data and mask, with up to 0.39 ns of hold at those slews, then need
+``0.39 + 0.05 + 0.07 - 0.19 = 0.32`` ns of lead at fast, the addresses
+0.28 ns and the enables 0.13 ns.
+
+The lead shrinks more than the tree from slow to fast. On release 2.0 the
+register tree's mean arrival falls from 2.035 ns at slow to 0.834 ns at
+fast (0.41 of it). An SRAM clock pin keeps 0.42 to 0.44 of its slow arrival
+on branches of three or four buffer stages, and 0.49 to 0.54 on branches
+of one or two stages, whose delay is mostly wire (run 021). A lead ``L`` at
+slow is then ``0.43 L - 0.04`` ns at fast on the first kind, and 0.32 ns at
+fast needs 0.84 ns at slow. A branch of one stage needs 1.08 ns. Banks 0 to
+3, 5 and 7 of release 2.0 sit on branches of one or two stages with 0.24 to
+0.27 ns of lead at fast, and 603 of the 969 hold buffers of that layout lie
+on paths into them, against 8 for the other four SRAMs. The lower bound is
+therefore 0.85 ns on branches of at least three stages.
+
+A read meets setup when ``1.05 S + 6.82 + d + su <= 7.50 + 0.95 R -
+0.26``, with the SRAM's clock-to-output of 6.82 ns including its variation.
+With 0.15 ns of variation on the two branches (5% of about 2.0 and 1.0 ns),
+a read gets ``L + 0.27`` ns for wire, logic and register setup. The log
+read of release 1.0 (0.59 ns and 0.34 ns of setup) needs a lead of 0.66 ns,
+the log read of release 2.0 (0.80 ns and 0.34 ns) 0.88 ns, and the worst
+read of release 2.0, from bank 6 to its ``rd_q`` through two
+``sg13g2_buf_1`` (0.87 ns and 0.45 ns), 1.05 ns (run 021).
+
+An enable meets setup when ``1.05 R + t_cq + d + su <= 7.50 + 0.95 S -
+0.26``. With 0.16 ns of variation the lead may be at most ``7.50 - 0.26 -
+0.16 - su - (t_cq + d)``. The longest enable path of release 2.0 runs from
+``u_sequencer.bank_wen_q[1]`` to ``A_WEN`` of bank 1 in 4.76 ns (run 021).
+At the Liberty's largest enable setup of 0.97 ns the lead may be at most
+``7.50 - 0.26 - 0.16 - 0.97 - 4.76 = 1.35`` ns, and 1.69 ns at the 0.63 ns
+of setup at the slews of that path.
+
+The lower edge is the larger of the hold and read bounds for the branch
+kind. On branches of one or two stages the hold bound is about 1.0 to
+1.08 ns, and the worst read of release 2.0 needs 1.05 ns, so the routed
+lead at every SRAM clock pin must lie within 1.08 to 1.35 ns. The branch
+script aims at 1.0 ns on the tree's estimate, and routing adds 0.1 to
+0.2 ns (run 026, routed leads 1.157 to 1.302 ns). At the aim a read has 1.27 ns for wire, logic and setup,
+hold at fast keeps 0.07 ns on the shortest paths, and the enable bound lies
+0.35 ns above, about two stages of a branch. At the window's upper edge of
+1.35 ns every input budget of section 14.2 falls by 0.35 ns, to 4.76 ns for
+the enables, which the grade meets with 1.58 ns to spare. Only the SRAM inputs gain from a
+shorter lead, and they are not the tight side, since an address has at
+least 6.15 ns and an enable 5.11 ns from its register's clock pin, against
+1.27 ns for a read after a 6.82 ns access. At 6.67 ns (150 MHz) the log
+read of release 1.0 alone would need a lead of 1.49 ns, while the enable
+bound falls to 0.52 ns, so no lead meets both.
+
+14.4 Port budgets
+-----------------
+
+The port budgets stay in ns, because the delays of the tester's compare
+pipeline and result sequencer do not change with the grade. What each
+budget leaves inside the block at 7.50 ns is listed below, with the slack
+of the release 2.0 layout timed at 7.50 ns on the sign-off parasitics of
+run 021.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay (ns)
+     - Left of the period (ns)
+     - Left after uncertainty (ns)
+     - Slack of release 2.0 at 7.50 ns (ns)
+   * - Capture inputs (``cap_valid``, ``cap_addr``, ``cap_fail``)
+     - 3.5
+     - 4.0
+     - 3.74
+     - +1.448
+   * - ``vd_start``
+     - 4.35
+     - 3.15
+     - 2.89
+     - +0.317
+   * - ``cap_ready``
+     - 4.35
+     - 3.15
+     - 2.89
+     - +0.471
+   * - Verdict outputs
+     - 4.35
+     - 3.15
+     - 2.89
+     - +1.255
+   * - AHB-Lite inputs and outputs (``hclk``)
+     - 9.0
+     - 11.0
+     - 10.4
+     - +9.525
+
+Port delays count from the register tree's mean arrival, and on-chip
+variation on the tree takes about 0.2 ns more from each ``clk_core`` port
+path at the insertion delay of release 2.0. On the ``vd_start`` path the
+reference register is late by 0.10 ns and the capturing register early by
+0.10 ns (run 021). ``vd_start`` is sampled in its cycle (edge ``T`` of
+section 5.1), so no register can be added on it. On release 2.0 it passes a
+buffer and eight gates to the sequencer.
+
+14.5 Clock tree
+---------------
+
+In release 2.0 (run 021) the register tree reaches the 5,786 registers at
+1.885 ns on average at slow (1.825 to 2.005 ns) on the flow's parasitics,
+and at 2.035 ns on the sign-off parasitics. A register sits behind seven
+to nine buffers, nine for 2,430 of them, and 3,450 registers sit behind a
+clock gate as well. The fourth level of the trunk holds three
+``sg13g2_buf_2`` among its eight buffers, and 2,167 registers have a size-2
+buffer on their path.
+
+On-chip variation (5% late on the launch and 5% early on the capture)
+applies to the part of the tree that two registers do not share, so a long
+path loses about 10% of that unshared latency. At the insertion delay of
+release 2.0 this is about 0.20 ns between registers that share only the
+root, 2.7% of the 7.50 ns period, and about 0.15 ns between a register and
+an SRAM. The grade builds the register tree from buffers of size 4 and up
+(``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``), which takes the
+size-2 buffers out of the trunk. It does not cut the insertion delay. In
+run 026 a register sits behind 10 to 14 buffers, and the mean arrival at
+slow on the sign-off corner's parasitics is 1.978 ns, against 1.981 ns for
+release 2.0 re-timed the same way.
+
+14.6 Power
+----------
+
+Dynamic power scales with the clock, and of the 91.9 mW of March in release
+2.0 only 0.05 mW is leakage (run 021). The peak workloads at 7.50 ns are
+estimated below from run 020 by the ratio ``8.70 / 7.50``, against the
+specification's drop limit of 1.6%. They rest on the typical corner, and
+``hclk`` keeps its 50 MHz, so they are slightly high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - 8.70 ns, run 020 (mW, drop)
+     - 7.50 ns, estimate (mW, drop)
+   * - March on all ten SRAMs
+     - 91.9, 0.803%
+     - 107, 0.93%
+   * - Capture and classification
+     - 21.4, 0.258%
+     - 24.9, 0.30%
+
+Both workloads are simulated and judged at 7.50 ns at sign-off.
+
+14.7 Settings by variant
+------------------------
+
+The grade is flow variant ``fast``. Its settings differ from those of
+release 2.0 as listed below, and every other setting of the compact outline
+is shared. The defaults are those of releases 1.0, 1.1 and 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Default
+     - Release 3.0
+   * - ``clk_core`` period in func, mbist and layout constraints
+     - 8.70 ns
+     - 7.50 ns
+   * - Repair and report parasitics
+     - nominal
+     - 1.12 of the capacitance at slow, 0.88 at fast
+   * - Setup margin of repair, ECO stage
+     - 0, 0
+     - 0.2 ns, 0.1 ns
+   * - Slew and load margin of repair
+     - none
+     - 20%
+   * - Register clock tree buffers
+     - every size
+     - ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``
+   * - ``vd_start`` port buffer
+     - none
+     - ``sg13g2_buf_16`` at the pin, fixed
+   * - SRAM clock lead aim, branch repeater
+     - 0.8 ns, ``sg13g2_buf_8``
+     - 1.0 ns, ``sg13g2_buf_16``
+
+Long-net buffering by wire length was tried and left out, because below
+the kit's critical length it added 3,677 buffers and delay (run 024).
+
+14.8 Measured figures
+---------------------
+
+The figures of the routed grade come from run 026 and are listed below
+against release 2.0 (run 021).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run 021)
+     - Release 3.0 (run 026)
+   * - ``clk_core`` period
+     - 8.70 ns
+     - 7.50 ns
+   * - Setup, hold at sign-off
+     - +0.313, +0.064 ns
+     - +0.284, +0.082 ns
+   * - Hold buffers in the final netlist
+     - 969
+     - 414
+   * - Routed SRAM clock lead at slow
+     - 0.83 to 1.12 ns
+     - 1.157 to 1.302 ns
+   * - Routed wire
+     - not recorded
+     - 5,189,970 um
+
+Release 3.0 is not signed off: its recording run failed the crossing check
+on a scan chain's end (run 026). Power and drop at 7.50 ns were not yet
+measured on it.

@@ -21,6 +21,15 @@ Releases 1.0 and 1.1 have the same arrangement on a die of 2,385 by 1,590 um
 
 ## Releases
 
+Release 3.0, a 133 MHz grade of release 2.0 (`clk_core` at 7.50 ns on the
+compact outline, Barbel-RFC specification, section 14), is **not signed
+off**. Its layout is built by `make fast` and its sign-off configuration is
+`signoff/barbel_rfc_fast.toml`. Its recording run at commit `ee6ab23` passed
+28 sign-off checks, among them slack (setup +0.284 ns, hold +0.082 ns at
+7.50 ns) and drc, lvs and antenna, and failed crossings, because a scan chain
+ends on a synchronizer's first stage (run 026, `signoff/pending`). No
+release run of 3.0 has been made.
+
 Release 2.0 is the function of release 1.1 on a compact outline, laid out
 afresh from the netlist, for a die 16.0% smaller than that of 1.0 (2,185 by
 1,457 um, 3,183,545 um2, Barbel-RFC specification, section 13). Its sources
