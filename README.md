@@ -110,7 +110,11 @@ four-state reset, netlist March, floorplan, density, peak-power and
 spare-map checks; and the hand-off views of all three releases with their
 read-back.
 
-What is open: the three-lane build, a sizing option, misses its throughput
+What is open: release 3.0 fails sign-off's crossing check on a scan chain
+that ends on a synchronizer's first stage (run 026, `signoff/pending`), and
+its power at 7.50 ns, its own-check chain after the netlist March, its
+release run and a `make signoff` of all four releases have not been run.
+The status table's figures come from commit `7913156`. Also open: the three-lane build, a sizing option, misses its throughput
 bound by design (1,031 cycles a region against 690) and stands as an open row
 in `signoff/pending`. The released block has four lanes. Control mutants 90,
 106 and 108 survive and change no port. No ATPG is run, so no fault coverage
