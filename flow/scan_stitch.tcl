@@ -66,6 +66,14 @@ proc first_stage {inst} {
     lassign [driver_of [[$inst findITerm D] getNet]] kind driver
     if {$kind ne "cell"} { return 0 }
     set source [$driver getInst]
+
+    # synthesis may put a buffer or an inverter between the two stages
+    while {[llength [[$source getMaster] getMTerms]] <= 4 && [$source findITerm A] ne "NULL"
+           && [$source findITerm B] eq "NULL"} {
+        lassign [driver_of [[$source findITerm A] getNet]] kind driver
+        if {$kind ne "cell"} { return 0 }
+        set source [$driver getInst]
+    }
     if {[dict exists $domain [$source getName]]} {
         return [expr {[dict get $domain [$source getName]] ne $clock}]
     }
@@ -118,6 +126,14 @@ proc stitch {chain flops} {
     set last [lindex $flops end]
     if {[first_stage $last]} {
         set flops [linsert [lrange $flops 0 end-1] end-1 $last]
+    }
+
+    # two first stages may end the path, so the nearest other flop goes last
+    set index [expr {[llength $flops] - 1}]
+    while {$index > 0 && [first_stage [lindex $flops $index]]} { incr index -1 }
+    if {$index < [llength $flops] - 1} {
+        set flop  [lindex $flops $index]
+        set flops [concat [lreplace $flops $index $index] [list $flop]]
     }
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $flops {
