@@ -609,7 +609,15 @@ signoff-fast:
 	    "fast-density=$(FAST) density-check" \
 	    "fast-reports=$(FAST) timing-report clock-report picture" \
 	    "fast-spare-map=$(FAST) spare-map spare-map-selftest" \
-	    "fast-views=$(FAST) views views-readback"
+	    "fast-views=$(FAST) views views-readback" \
+	    "fast-antenna-strict=$(MAKE) --no-print-directory fast-antenna-strict"
+
+# the kit's stricter antenna deck on the grade's filled GDS
+.PHONY: fast-antenna-strict
+fast-antenna-strict: fast
+	$(MAKE) --no-print-directory antenna-strict antenna-strict-selftest \
+	    ECO_FILLED=$(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/fast/6_final_filled.gds \
+	    ANTENNA_DIR=$(abspath $(BUILD))/fast/antenna_strict
 
 # the picture of release 3.0
 doc/layout_fast.png: fast

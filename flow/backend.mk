@@ -22,6 +22,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)cts_repair.tcl
 export SRAM_CLOCK_LEAD       = 0.8
 export SRAM_CLOCK_TREE_SHIFT = 0.09
 export SRAM_CLOCK_REPEATER   = sg13g2_buf_8
+export SRAM_CLOCK_STAGE_SEARCH = 0
 
 # ---------------------------------------------------------------------------
 # Repair after the tree

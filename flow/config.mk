@@ -126,8 +126,10 @@ export CTS_BUF_LIST             = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # at slow, between the SRAM inputs' hold at fast (0.85 ns) and the enables'
 # setup at slow (1.35 ns). The register tree of size-4 buffers and up
 # arrives at about 1.7 ns, so the branch is built of size-16 buffers to
-# reach the SRAMs early enough.
+# reach the SRAMs early enough. Its long chains are bound by their wire, so
+# each group's stage count is taken from a trial of every count.
 export SRAM_CLOCK_LEAD          = 1.0
 export SRAM_CLOCK_REPEATER      = sg13g2_buf_16
+export SRAM_CLOCK_STAGE_SEARCH  = 1
 export ECO_SETUP_MARGIN         = 0.1
 endif

@@ -165,7 +165,56 @@ foreach group $groups {
 }
 set stages [lrepeat [llength $groups] [expr {max(2, int(ceil($longest / 300.0)))}]]
 
-for {set round 0} {$round < 6} {incr round} {
+# Where a chain is bound by its wire, a further stage makes it faster, and
+# the rounds below then step the wrong way and stop one stage short. With
+# SRAM_CLOCK_STAGE_SEARCH each count from one to two above the first is
+# built and measured, and each group takes the count whose lead is the least
+# at or above the aim, or else the longest lead.
+if {$::env(SRAM_CLOCK_STAGE_SEARCH)} {
+    set trials [dict create]
+    for {set count 1} {$count <= [lindex $stages 0] + 2} {incr count} {
+        set chains [build_chains $block $repeater $groups [lrepeat [llength $groups] $count] $root_net $root_x $root_y]
+        estimate_parasitics -placement
+        set index 0
+        foreach group $groups reference $references {
+            set lead [expr {$reference - [group_arrival $group slow]}]
+            puts [format "sram clocks: trial of %d stages, group %d, lead %.3f ns" $count $index $lead]
+            dict set trials $index $count $lead
+            incr index
+        }
+        foreach cells $chains { remove_chain $cells }
+    }
+
+    set stages {}
+    dict for {index leads} $trials {
+        set best {}
+        dict for {count lead} $leads {
+            if {$lead >= $lead_target && ($best eq "" || $lead < [dict get $leads $best])} { set best $count }
+        }
+        if {$best eq ""} {
+            dict for {count lead} $leads {
+                if {$best eq "" || $lead > [dict get $leads $best]} { set best $count }
+            }
+        }
+        lappend stages $best
+    }
+
+    set chains [build_chains $block $repeater $groups $stages $root_net $root_x $root_y]
+    estimate_parasitics -placement
+    set changes {}
+    foreach group $groups count $stages reference $references {
+        set arrival [group_arrival $group slow]
+        set lead    [expr {$reference - $arrival}]
+        puts [format "sram clocks: taken %d stages, registers %.3f ns, drivers from %.3f ns, SRAMs %.3f ns, lead %.3f ns" \
+                  $count $register_mean $reference $arrival $lead]
+        lappend changes [expr {$lead >= $lead_target - 0.005 ? 0 : -1}]
+    }
+    set rounds 0
+} else {
+    set rounds 6
+}
+
+for {set round 0} {$round < $rounds} {incr round} {
     set chains [build_chains $block $repeater $groups $stages $root_net $root_x $root_y]
     estimate_parasitics -placement
     set changes {}
