@@ -201,14 +201,20 @@ if {$::env(SRAM_CLOCK_STAGE_SEARCH)} {
 
     set chains [build_chains $block $repeater $groups $stages $root_net $root_x $root_y]
     estimate_parasitics -placement
-    set changes {}
+    set short {}
+    set index 0
     foreach group $groups count $stages reference $references {
         set arrival [group_arrival $group slow]
         set lead    [expr {$reference - $arrival}]
         puts [format "sram clocks: taken %d stages, registers %.3f ns, drivers from %.3f ns, SRAMs %.3f ns, lead %.3f ns" \
                   $count $register_mean $reference $arrival $lead]
-        lappend changes [expr {$lead >= $lead_target - 0.005 ? 0 : -1}]
+        if {$lead < $lead_target} { lappend short $index }
+        incr index
     }
+    if {[llength $short]} {
+        puts [format "sram clocks: warning, groups %s lead by less than the aim of %.3f ns" [join $short ", "] $lead_target]
+    }
+    set changes [lrepeat [llength $groups] 0]
     set rounds 0
 } else {
     set rounds 6
