@@ -305,7 +305,7 @@ named by their plusargs (tb/README.rst).
        clock lead pin by pin from the Liberty, with signs, clock-branch OCV
        and register setup
      - Sign-off slack of release 3.0 on the SRAM read and input paths in
-       every mode (run 026)
+       every mode (runs 026 and 028)
    * - T3
      - ``vd_start`` has 4.35 ns of input delay, so about 2.3 ns remain at
        7.50 ns for at least 805 um to the sequencer's lane enables, and on
@@ -325,7 +325,8 @@ named by their plusargs (tb/README.rst).
        parasitics first (run 022), and the flow repairs at those parasitics
        to a 0.2 ns margin, so weak cells on long wires are sized where they
        miss
-     - Runs 022 to 025 and sign-off slack of release 3.0 (run 026)
+     - Runs 022 to 025 and sign-off slack of release 3.0 (runs 026 and
+       028)
    * - F1
      - The lead window's lower edge of 0.85 ns came from input hold alone.
        The worst read of release 2.0 (bank 6 to ``rd_q``, 0.87 ns and
@@ -336,7 +337,9 @@ named by their plusargs (tb/README.rst).
        routed leads must lie within 1.08 to 1.35 ns. The grade's worst read
        needs about 0.44 ns, since its read registers lie in the strips
      - Sign-off slack of release 3.0 on the SRAM reads (run 026, routed
-       leads 1.157 to 1.302 ns)
+       leads 1.157 to 1.302 ns). In run 028 the routed leads are 0.899 to
+       1.267 ns, six SRAMs lie below the window, and reads and hold are
+       met at sign-off with 427 hold buffers
    * - F2
      - The hold bound was worked for SRAM clock branches of three or more
        stages, but six SRAMs of the grade sit behind two ``sg13g2_buf_16``
@@ -345,7 +348,8 @@ named by their plusargs (tb/README.rst).
      - medium
      - The bound is given per branch kind, about 1.0 ns for two stages and
        1.08 ns for one, within the window of F1
-     - Sign-off hold of release 3.0 at fast in every mode (run 026)
+     - Sign-off hold of release 3.0 at fast in every mode (runs 026 and
+       028)
    * - F3
      - Section 14.5 said that a tree of size-4 buffers and up cuts levels
        and insertion delay. The grade's registers sit behind 10 to 14

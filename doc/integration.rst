@@ -880,7 +880,7 @@ into ``build/compact/spare_map.csv``.
 Release 3.0 has the ports, registers, modes, port budgets and outline of
 release 2.0 with ``clk_core`` at 7.50 ns (Barbel-RFC specification,
 section 14). The figures below come from its recording sign-off run (run
-026). What differs at the boundary from release 2.0 is listed below.
+028). What differs at the boundary from release 2.0 is listed below.
 
 * ``clk_core`` has a period of 7.50 ns in func and mbist. Scan shift stays
   at 40 ns and ``hclk`` at 20 ns.
@@ -892,11 +892,56 @@ section 14). The figures below come from its recording sign-off run (run
 * Every pin keeps the edge, layer and position of release 2.0, and the ten
   supply taps are those of section 12.2. The PINS sections of the two final
   DEFs are equal line for line apart from net names, and the tap lists are
-  equal (run 026).
+  equal (runs 026 and 028).
 
-The register arrivals of release 3.0 are not yet tabled here. On the
-sign-off corner's parasitics the register tree's mean arrival at slow is
-1.978 ns, and the SRAM clock pins lead it by 1.157 to 1.302 ns (run 026).
+The arrivals at the registers on the extracted routed layout of run 028, as
+``make clock-report`` gives them, are listed below. The SRAM clock pins
+lead the mean register arrival of ``clk_core`` at slow by 0.899 to
+1.267 ns (mean 1.004 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - slow
+     - 5,790
+     - 1.776
+     - 1.834
+     - 1.922
+     - 0.146
+   * - ``clk_core``
+     - fast
+     - 5,790
+     - 0.806
+     - 0.858
+     - 0.942
+     - 0.136
+   * - ``hclk``
+     - slow
+     - 97
+     - 0.462
+     - 0.465
+     - 0.468
+     - 0.006
+   * - ``hclk``
+     - fast
+     - 97
+     - 0.202
+     - 0.207
+     - 0.211
+     - 0.009
+
+Sign-off gives setup +0.607 ns at slow and hold +0.080 ns at fast over
+every mode. March on all ten SRAMs draws 108.1 mW at 7.50 ns with a static
+drop of 0.949%, and capture with classification 25.6 mW with 0.299%. The
+spare-cell map holds 69 groups, none in use.
 
 The main figures of release 3.0 are compared with those of release 2.0 in
 the specification's grade section (section 14.8). The hand-off views of

@@ -961,7 +961,8 @@ of the grade and not by a shorter lead.
 The SRAM clock pins are clocked ahead of the register tree's mean arrival,
 so that the functional inputs meet hold at fast with few delay cells, and
 the reads gain the same time. The BIST inputs have the same hold checks on
-shorter paths, and a few hold buffers on them are expected (3 in run 026). The lead is counted at slow on the routed layout, from the
+shorter paths, and a few hold buffers on them are expected (3 in run 026).
+The lead is counted at slow on the routed layout, from the
 register tree's mean arrival to each SRAM clock pin. Releases 1.0 and 2.0
 aim at 0.8 ns, and their routed leads lie between 0.96 and 1.03 ns (run
 016) and between 0.83 and 1.12 ns (run 021). Below, ``R`` and ``S`` are the
@@ -1035,9 +1036,14 @@ of setup at the slews of that path.
 The lower edge is the larger of the hold and read bounds for the branch
 kind. On branches of one or two stages the hold bound is about 1.0 to
 1.08 ns, and the worst read of release 2.0 needs 1.05 ns, so the routed
-lead at every SRAM clock pin must lie within 1.08 to 1.35 ns. The branch
-script aims at 1.0 ns on the tree's estimate, and routing adds 0.1 to
-0.2 ns (run 026, routed leads 1.157 to 1.302 ns). At the aim a read has 1.27 ns for wire, logic and setup,
+lead at every SRAM clock pin should lie within 1.08 to 1.35 ns. The branch
+script aims at 1.0 ns on the tree's estimate. In run 026 routing added 0.1
+to 0.2 ns, and the routed leads were 1.157 to 1.302 ns. In run 028 the
+register tree arrives 0.1 ns earlier, the branch reaches at most 0.94 to
+1.06 ns on five of its six groups, and the routed leads are 0.899 to
+1.267 ns. Banks 0 to 3, 5 and 7 then lie below the window, and their inputs'
+hold at fast is met by hold buffers (427 in all). At the aim a read has
+1.27 ns for wire, logic and setup,
 hold at fast keeps 0.07 ns on the shortest paths, and the enable bound lies
 0.35 ns above, about two stages of a branch. At the window's upper edge of
 1.35 ns every input budget of section 14.2 falls by 0.35 ns, to 4.76 ns for
@@ -1126,10 +1132,11 @@ release 2.0 re-timed the same way.
 ----------
 
 Dynamic power scales with the clock, and of the 91.9 mW of March in release
-2.0 only 0.05 mW is leakage (run 021). The peak workloads at 7.50 ns are
-estimated below from run 020 by the ratio ``8.70 / 7.50``, against the
-specification's drop limit of 1.6%. They rest on the typical corner, and
-``hclk`` keeps its 50 MHz, so they are slightly high.
+2.0 only 0.05 mW is leakage (run 021). The peak workloads at 7.50 ns were
+first estimated from run 020 by the ratio ``8.70 / 7.50``, and then
+simulated and judged at 7.50 ns on the grade's routed layout (run 028),
+against the specification's drop limit of 1.6%. The figures rest on the
+typical corner, as sign-off's power check does.
 
 .. list-table::
    :header-rows: 1
@@ -1137,14 +1144,17 @@ specification's drop limit of 1.6%. They rest on the typical corner, and
    * - Workload
      - 8.70 ns, run 020 (mW, drop)
      - 7.50 ns, estimate (mW, drop)
+     - 7.50 ns, run 028 (mW, drop)
    * - March on all ten SRAMs
      - 91.9, 0.803%
      - 107, 0.93%
+     - 108.1, 0.949%
    * - Capture and classification
      - 21.4, 0.258%
      - 24.9, 0.30%
+     - 25.6, 0.299%
 
-Both workloads are simulated and judged at 7.50 ns at sign-off.
+March stays the peak workload.
 
 14.7 Settings by variant
 ------------------------
@@ -1180,38 +1190,61 @@ is shared. The defaults are those of releases 1.0, 1.1 and 2.0.
    * - SRAM clock lead aim, branch repeater
      - 0.8 ns, ``sg13g2_buf_8``
      - 1.0 ns, ``sg13g2_buf_16``
+   * - SRAM clock branch stage count of each group
+     - stepped by whole stages from the measured lead
+     - the count with the least lead at or above the aim, from a trial of every count
 
 Long-net buffering by wire length was tried and left out, because below
-the kit's critical length it added 3,677 buffers and delay (run 024).
+the kit's critical length it added 3,677 buffers and delay (run 024). The
+grade's branch chains of size-16 buffers run 1 to 1.5 mm and are bound by
+their wire, so a further stage makes a chain faster, not slower. Stepping
+the count from the measured lead then ran down to one stage, with leads of
+0.74 ns and 1,833 hold buffers (run 027). The grade therefore builds every
+count from one stage up and takes the best for each group.
 
 14.8 Measured figures
 ---------------------
 
-The figures of the routed grade come from run 026 and are listed below
-against release 2.0 (run 021).
+The figures of the routed grade come from its recording run (run 028) and
+are listed below against release 2.0 (run 021).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 2.0 (run 021)
-     - Release 3.0 (run 026)
+     - Release 3.0 (run 028)
    * - ``clk_core`` period
      - 8.70 ns
      - 7.50 ns
    * - Setup, hold at sign-off
      - +0.313, +0.064 ns
-     - +0.284, +0.082 ns
+     - +0.607, +0.080 ns
+   * - Flow's setup against sign-off's
+     - +0.830 against +0.313 ns
+     - +0.553 against +0.607 ns
+   * - Cell area without the SRAMs
+     - 701,478 um2
+     - 696,679 um2
    * - Hold buffers in the final netlist
      - 969
-     - 414
-   * - Routed SRAM clock lead at slow
-     - 0.83 to 1.12 ns
-     - 1.157 to 1.302 ns
+     - 427
    * - Routed wire
      - not recorded
-     - 5,189,970 um
+     - 5,261,220 um
+   * - Register tree mean arrival at slow, flow's extraction
+     - 1.885 ns
+     - 1.834 ns
+   * - Routed SRAM clock lead at slow
+     - 0.834 to 1.116 ns
+     - 0.899 to 1.267 ns
+   * - Peak power (March), static drop
+     - 91.9 mW, 0.803%
+     - 108.1 mW, 0.949%
+   * - Density, DRC, LVS, antenna on the filled GDS
+     - passed, clean
+     - passed, clean
 
-Release 3.0 is not signed off: its recording run failed the crossing check
-on a scan chain's end (run 026). Power and drop at 7.50 ns were not yet
-measured on it.
+The grade's flow repairs at the sign-off corner's parasitics and to a
+margin, so its setup figure lies within 0.06 ns of sign-off's, against
+0.52 ns in release 2.0.

@@ -235,3 +235,73 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 701,478 (70.3%)
      - 021_release_2_0.rst
+   * - 022
+     - 7913156
+     - release 2.0's routed layout timed at 7.50 ns on sign-off's parasitics
+     - -0.887
+     - not read (54 endpoints under +0.1)
+     -
+     -
+     -
+     - 701,478
+     - 022_paths_at_7_50.rst
+   * - 023
+     - a079b78 (earlier settings)
+     - grade, first routed layout; sign-off slack and electrical only
+     - +0.240
+     - 0
+     - +0.087
+     - 16,334 tracks over, all with free tracks
+     - not run
+     - not read
+     - 023_grade_first.rst
+   * - 024
+     - a079b78 (variant ``fast_b``)
+     - grade with long nets buffered at 500 um, routed (dropped)
+     - +0.140 (flow, after ECO)
+     - 0
+     - not read
+     - 17,469 tracks over, all with free tracks
+     - not run
+     - not read
+     - 024_grade_long_nets.rst
+   * - 025
+     - a079b78
+     - grade, routed; sign-off slack, electrical and clocks only
+     - +0.149
+     - 0
+     - +0.092
+     - 17,145 tracks over, all with free tracks
+     - not run
+     - not read
+     - 025_grade_taken.rst
+   * - 026
+     - ee6ab23
+     - grade, recording sign-off run (SIGNOFF FAIL, crossings)
+     - +0.284
+     - 0
+     - +0.082
+     - 13,404 tracks over, all with free tracks
+     - 0 (DRC deck)
+     - 697,776 (70%)
+     - 026_grade_lead.rst
+   * - 027
+     - 6782f04
+     - grade with the stitch fix, recording sign-off run (SIGNOFF PASS, stopped in its own checks)
+     - +0.162
+     - 0
+     - +0.049
+     - 18,326 tracks over, all with free tracks
+     - 0 (DRC deck)
+     - 715,249 (71%)
+     - 027_grade_chain_end.rst
+   * - 028
+     - 1e3c385
+     - grade with the branch's stage search, recording sign-off run (SIGNOFF PASS, every own check passing)
+     - +0.607
+     - 0
+     - +0.080
+     - 16,899 tracks over, all with free tracks
+     - 0 (DRC deck)
+     - 696,679 (70.2%)
+     - 028_grade_signoff.rst

@@ -47,3 +47,19 @@ barbel_rfc-eco1,setup_slack_ns,1.46042
 barbel_rfc-eco1,synth_cells,31723
 barbel_rfc-eco1,timed_endpoints,43257
 barbel_rfc-eco1,wire_length_um,5.01691e+06
+barbel_rfc-fast,bench_lanes,4
+barbel_rfc-fast,bench_region_cycles,519
+barbel_rfc-fast,cell_area_um2,696679
+barbel_rfc-fast,core_area_um2,3.03192e+06
+barbel_rfc-fast,die_area_um2,3.18354e+06
+barbel_rfc-fast,excepted_endpoints,3568
+barbel_rfc-fast,exceptions,14
+barbel_rfc-fast,hold_slack_ns,0.080488
+barbel_rfc-fast,max_delays_ns,47.5
+barbel_rfc-fast,period_ns,7.5
+barbel_rfc-fast,power_mw,108.119
+barbel_rfc-fast,region_overhead_cycles,7
+barbel_rfc-fast,setup_slack_ns,0.606639
+barbel_rfc-fast,synth_cells,31815
+barbel_rfc-fast,timed_endpoints,43257
+barbel_rfc-fast,wire_length_um,5.26122e+06

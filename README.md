@@ -17,18 +17,23 @@ The picture shows the signed, routed block of release 2.0 (run 020), 2,185
 by 1,457 um: ten SRAMs in two facing columns of five rows, the lanes in the
 center, and each bank's read logic in the channels between facing rows.
 Releases 1.0 and 1.1 have the same arrangement on a die of 2,385 by 1,590 um
-([doc/layout.png](doc/layout.png), run 012), with bank 8 beside the center.
+([doc/layout.png](doc/layout.png), run 012), with bank 8 beside the center. Release 3.0 keeps the outline
+and arrangement of 2.0 ([doc/layout_fast.png](doc/layout_fast.png), run
+028).
 
 ## Releases
 
-Release 3.0, a 133 MHz grade of release 2.0 (`clk_core` at 7.50 ns on the
-compact outline, Barbel-RFC specification, section 14), is **not signed
-off**. Its layout is built by `make fast` and its sign-off configuration is
-`signoff/barbel_rfc_fast.toml`. Its recording run at commit `ee6ab23` passed
-28 sign-off checks, among them slack (setup +0.284 ns, hold +0.082 ns at
-7.50 ns) and drc, lvs and antenna, and failed crossings, because a scan chain
-ends on a synchronizer's first stage (run 026, `signoff/pending`). No
-release run of 3.0 has been made.
+Release 3.0 is a 133 MHz speed grade of release 2.0: the same function,
+ports, port budgets in ns and compact outline, with `clk_core` at 7.50 ns
+(Barbel-RFC specification, section 14). It is laid out afresh as flow
+variant `fast`, which repairs at the sign-off corner's parasitics to a setup
+margin, builds the register clock tree from size-4 buffers and up, buffers
+`vd_start` at its pin, and builds the SRAM clock branch from size-16 buffers
+with a 1.0 ns lead aim. Its recording sign-off run gave `SIGNOFF PASS
+barbel_rfc-fast: 29 passed`, with setup +0.607 ns and hold +0.080 ns at
+7.50 ns, and every own check passed on its layout and netlist (run 028,
+`runs/028_grade_signoff.rst`). The attempts that led there are runs 022 to
+027.
 
 Release 2.0 is the function of release 1.1 on a compact outline, laid out
 afresh from the netlist, for a die 16.0% smaller than that of 1.0 (2,185 by
@@ -69,61 +74,67 @@ that changes the 1.0 database.
 | 1.0 | `make fill`, then `make views` | `signoff/barbel_rfc.toml` | `build/views/` |
 | 1.1 | `make eco1`, then `make eco1-views` | `signoff/barbel_rfc_eco1.toml` | `build/eco1/views/` |
 | 2.0 | `make compact`, then `make compact-views` | `signoff/barbel_rfc_compact.toml` | `build/compact/views/` |
+| 3.0 | `make fast`, then `make fast-views` | `signoff/barbel_rfc_fast.toml` | `build/fast/views/` |
 
-`make signoff` builds all three and runs the three sign-offs with every own
-check. It also compares the final DEFs and filled GDS files of 1.0 and 1.1
-with those of the release run of 1.1 (`runs/release_digests.txt`).
+`make signoff` builds all four and runs the four sign-offs with every own
+check, two sign-off runs at a time. It also compares the final DEFs and
+filled GDS files of 1.0, 1.1 and 2.0 with those of their release runs
+(`runs/release_digests.txt`).
 
 ## Status
 
-Releases 1.0, 1.1 and 2.0 are **signed off**. The figures below come from
+Releases 1.0, 1.1 and 2.0 are **signed off**. Their figures below come from
 run 021, the release run of 2.0 from a clean checkout of `7913156`, and
-equal those of the recording runs 012 (1.0), 014 (1.1) and 020 (2.0).
+equal those of the recording runs 012 (1.0), 014 (1.1) and 020 (2.0). The
+figures of 3.0 come from its recording run 028 at commit `1e3c385`.
 
-| Target | Limit | 1.0 | 1.1 | 2.0 |
-|---|---|---|---|---|
-| Planned size | about 32,000 cells (ceiling 64,000) | 31,924 cells, `LANES = 4` | same layout, 9 spare cells in use | 31,723 cells, `LANES = 4` |
-| Outline | 3:2, die area at most 3,792,150 um2 (2.0: at most 3,337,000) | 2,385 x 1,590 um | same | 2,185 x 1,457 um, 3,183,545 um2 |
-| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.498 ns, TNS 0 | +1.460 ns, TNS 0 | +0.313 ns, TNS 0 |
-| Hold, every mode and corner, 50 ps | >= 0 | +0.056 ns (fast) | +0.056 ns (fast) | +0.064 ns (fast) |
-| Recovery and removal | >= 0 | every mode and corner | every mode and corner | every mode and corner |
-| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 5 cycles | 5 cycles |
-| Region cycles | at most 2048 / LANES + 8 = 520 | 519 | 519 | 519 |
-| Starting utilization | 56% (2.0: 64% or a sound smaller outline) | 56.2% after synthesis and scan, 58.4% routed | same | 67.0% after synthesis and scan, 70.3% routed |
-| Static IR drop | 1.6% at the peak workload's power | 0.805% at 90.6 mW (March) | 0.805% at 90.6 mW | 0.803% at 91.9 mW (March) |
-| Peak power | larger of two workloads | March 90.6 mW | March 90.6 mW | March 91.9 mW |
-| Spare cells | every logic instance within 200 um of a group | 75 groups | 75 groups, 9 cells used by ECO 1 | 67 groups, none used |
-| Scan | 16 chains, every functional flop | 5,748 of 5,748 flops, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes |
-| Testbench | every run passes | 12 of 12 on RTL and both netlists | 12 of 12, with REGION_FAIL checks | 12 of 12, with REGION_FAIL checks |
-| Coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20, and 12 of 12 in the new logic | 30 of 30, 17 of 20 |
-| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0 (21 nets rerouted) | |
-| DRC, LVS, antenna on the filled GDS | clean | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met |
+| Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 |
+|---|---|---|---|---|---|
+| Planned size | about 32,000 cells (ceiling 64,000) | 31,924 cells, `LANES = 4` | same layout, 9 spare cells in use | 31,723 cells, `LANES = 4` | 31,815 cells, `LANES = 4` |
+| Outline | 3:2, die area at most 3,792,150 um2 (2.0: at most 3,337,000) | 2,385 x 1,590 um | same | 2,185 x 1,457 um, 3,183,545 um2 | same as 2.0 |
+| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.498 ns, TNS 0 | +1.460 ns, TNS 0 | +0.313 ns, TNS 0 | +0.607 ns at 7.50 ns, TNS 0 |
+| Hold, every mode and corner, 50 ps | >= 0 | +0.056 ns (fast) | +0.056 ns (fast) | +0.064 ns (fast) | +0.080 ns (fast) |
+| Recovery and removal | >= 0 | every mode and corner | every mode and corner | every mode and corner | every mode and corner |
+| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 5 cycles | 5 cycles | 5 cycles at 7.50 ns |
+| Region cycles | at most 2048 / LANES + 8 = 520 | 519 | 519 | 519 | 519 |
+| Starting utilization | 56% (2.0: 64% or a sound smaller outline) | 56.2% after synthesis and scan, 58.4% routed | same | 67.0% after synthesis and scan, 70.3% routed | 69.4% placed, 70.2% routed |
+| Static IR drop | 1.6% at the peak workload's power | 0.805% at 90.6 mW (March) | 0.805% at 90.6 mW | 0.803% at 91.9 mW (March) | 0.949% at 108.1 mW (March) |
+| Peak power | larger of two workloads | March 90.6 mW | March 90.6 mW | March 91.9 mW | March 108.1 mW |
+| Spare cells | every logic instance within 200 um of a group | 75 groups | 75 groups, 9 cells used by ECO 1 | 67 groups, none used | 69 groups, none used |
+| Scan | 16 chains, every functional flop | 5,748 of 5,748 flops, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes |
+| Testbench | every run passes | 12 of 12 on RTL and both netlists | 12 of 12, with REGION_FAIL checks | 12 of 12, with REGION_FAIL checks | 12 of 12 at 7.50 ns, with REGION_FAIL checks |
+| Coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20, and 12 of 12 in the new logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
+| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0 (21 nets rerouted) | | |
+| DRC, LVS, antenna on the filled GDS | clean | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met | clean, density met, stricter antenna deck 0 markers |
 
 What is closed: the specification, the interface document and the review
 table; the reference model, the RTL of every unit and the testbench; the
 flow from synthesis through scan, reset trees, clock trees, routing, the ECO
 stage and fill to a GDS; ECO 1 with its patches, its metal-only script and
 its sign-off; release 2.0 on the compact outline with its settings by
-variant; the whole sign-off run of all three releases; the own scan,
-four-state reset, netlist March, floorplan, density, peak-power and
-spare-map checks; and the hand-off views of all three releases with their
+variant; release 3.0 at 7.50 ns on that outline, signed off in its
+recording run with every own check passing (run 028); the own scan,
+four-state reset, netlist March, floorplan, density, peak-power, period and
+spare-map checks; and the hand-off views of all four releases with their
 read-back.
 
-What is open: release 3.0 fails sign-off's crossing check on a scan chain
-that ends on a synchronizer's first stage (run 026, `signoff/pending`), and
-its power at 7.50 ns, its own-check chain after the netlist March, its
-release run and a `make signoff` of all four releases have not been run.
-The status table's figures come from commit `7913156`. Also open: the three-lane build, a sizing option, misses its throughput
-bound by design (1,031 cycles a region against 690) and stands as an open row
-in `signoff/pending`. The released block has four lanes. Control mutants 90,
-106 and 108 survive and change no port. No ATPG is run, so no fault coverage
-is claimed. Glitch power is not counted. The block has a single level, so
-flat timing across a hierarchy does not apply. Release 2.0 keeps 0.31 ns of
-setup margin, against 1.5 ns in 1.0, and its tightest routing lies in the
-20 um between the west die edge and bank 6 (131% of what detailed routing
-fills, with no router violation). The kit's stricter antenna deck has been
-run on release 1.1 only.
+What is open: the release run of 3.0 (`make signoff RELEASE=1` of all four
+releases from a clean checkout), with its time and peak memory, has not yet
+been made. The three-lane build, a sizing option, misses its throughput
+bound by design (1,031 cycles a region against 690) and stands as an open
+row in `signoff/pending`. The released block has four lanes. Control
+mutants 90, 106 and 108 survive and change no port. No ATPG is run, so no
+fault coverage is claimed. Glitch power is not counted. The block has a
+single level, so flat timing across a hierarchy does not apply. Release 2.0
+keeps 0.31 ns of setup margin, against 1.5 ns in 1.0, and its tightest
+routing lies in the 20 um between the west die edge and bank 6 (131% of
+what detailed routing fills, with no router violation); release 3.0 has the
+same tightest area at 135%. In release 3.0 six SRAM clock pins lead the
+registers by 0.90 to 0.97 ns, below the window of 1.08 to 1.35 ns that the
+specification derives, and their inputs' hold is met by hold buffers. Some
+figures of the specification's grade section still cite run 021 (review row
+F4).
 
 ### RTL freeze
 
@@ -138,17 +149,20 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, and for release 2.0 its placement, floorplan check, equivalence and early sign-off |
+| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0 and 3.0 their placement, floorplan check, equivalence and early sign-off, and the period check. It took 7 minutes from a clean clone with an empty HOME at `1e3c385` |
 | `make place` | Synthesis, scan, floorplan, power grid, placement and reset trees |
 | `make fill` | Clock trees, routing, the ECO stage, finishing and the filled GDS |
-| `make signoff` | The three releases to their filled GDS, then side by side for each the whole sign-off run with `--record`, every own check and the hand-off views (logs in `build/signoff_base.log`, `build/signoff_eco1.log` and `build/signoff_compact.log`); `RELEASE=1` runs the release bars instead. It takes about 95 minutes and up to 43 GB of memory |
+| `make signoff` | The four releases to their filled GDS, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log` and `build/signoff_fast.log`); `RELEASE=1` runs the release bars instead |
 | `make views` | The hand-off views of 1.0 in `build/views/` (GDS, netlists, SPEF, SDC, LEF, Liberty), and `make views-readback` reads them back |
 | `make spare-map` | The spare-cell map of 1.0 in `build/spare_map.csv` |
 | `make eco1` | Release 1.1: the patched sources, their synthesis, ECO 1 on the final 1.0 database, and its filled GDS |
 | `make eco1-views`, `make eco1-spare-map` | The hand-off views of 1.1 with their read-back, and its spare-cell map with the cells in use |
 | `make compact` | Release 2.0: the patched sources, their synthesis and the whole flow on the compact outline to its filled GDS |
 | `make compact-views`, `make compact-spare-map` | The hand-off views of 2.0 with their read-back, and its spare-cell map; any other target runs on 2.0 with `VARIANT=compact` |
-| `make release-digests` | Compares the final DEFs and filled GDS files of 1.0 and 1.1 with those of the release run of 1.1 |
+| `make fast` | Release 3.0: the patched sources, their synthesis at 7.50 ns and the whole flow in variant `fast` to its filled GDS |
+| `make fast-views`, `make fast-spare-map`, `make fast-antenna-strict` | The hand-off views of 3.0 with their read-back, its spare-cell map, and the kit's stricter antenna deck on its filled GDS; any other target runs on 3.0 with `VARIANT=fast` |
+| `make check-period` | The `clk_core` period of every mode of every configuration, as sign-off reads it |
+| `make release-digests` | Compares the final DEFs and filled GDS files of 1.0, 1.1 and 2.0 with those of their release runs |
 | `make eco-mutants`, `make antenna-strict` | Mutants of the new logic, and the kit's stricter antenna deck on the filled GDS of 1.1 |
 | `make power-workloads` | Power and drop of both peak workloads, naming the peak |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
