@@ -341,7 +341,8 @@ power-workloads-selftest:
 # its own log, and a summary line counts its steps. Only two whole sign-off
 # runs fit in the machine's 48 GB at once (three side by side reached 43 GB
 # in run 021), so those and the power runs take one of two slots. The used
-# memory is sampled every 20 s, and its peak is printed at the end. The runs
+# memory is sampled every 20 s, and its peak is printed at the end (29 GB
+# for the four chains in run 029). The runs
 # renew runs/signoff.csv; with RELEASE=1 they run the release bars instead,
 # which compare each run with the committed file.
 SIGNOFF_FLAGS  = $(if $(RELEASE),--release,--record)
@@ -366,7 +367,7 @@ signoff: fill eco1 compact fast
 	    "$$(sort -n $(BUILD)/signoff_memory.txt | tail -1) MB"; \
 	exit $$status
 
-# Releases 1.0, 1.1 and 2.0 rebuild exactly: their final DEFs and filled
+# Releases 1.0 to 3.0 rebuild exactly: their final DEFs and filled
 # GDS files must equal those of their release runs.
 DIGESTS_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc
 

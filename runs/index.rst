@@ -305,3 +305,13 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 696,679 (70.2%)
      - 028_grade_signoff.rst
+   * - 029
+     - dc13b91
+     - release run of 3.0, clean checkout (SIGNOFF PASS with ``--release`` for 1.0, 1.1, 2.0 and 3.0)
+     - +0.607 (3.0)
+     - 0
+     - +0.080 (3.0)
+     - 16,899 tracks over, all with free tracks (3.0)
+     - 0 (DRC deck)
+     - 696,679 (70.2%, 3.0)
+     - 029_release_3_0.rst

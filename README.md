@@ -33,7 +33,14 @@ with a 1.0 ns lead aim. Its recording sign-off run gave `SIGNOFF PASS
 barbel_rfc-fast: 29 passed`, with setup +0.607 ns and hold +0.080 ns at
 7.50 ns, and every own check passed on its layout and netlist (run 028,
 `runs/028_grade_signoff.rst`). The attempts that led there are runs 022 to
-027.
+027. Release 3.0 is commit `dc13b91` (tag `v3.0`). From a clean checkout of
+it, `make signoff RELEASE=1` rebuilt all four releases and ran the sign-off
+command with `--release` on each, which gave `SIGNOFF PASS barbel_rfc: 30
+passed`, `SIGNOFF PASS barbel_rfc-eco1: 31 passed`, `SIGNOFF PASS
+barbel_rfc-compact: 30 passed` and `SIGNOFF PASS barbel_rfc-fast: 30
+passed`, with every own check passing on each and the results of 1.0, 1.1
+and 2.0 equal to their release digests (run 029,
+`runs/029_release_3_0.rst`).
 
 Release 2.0 is the function of release 1.1 on a compact outline, laid out
 afresh from the netlist, for a die 16.0% smaller than that of 1.0 (2,185 by
@@ -78,15 +85,15 @@ that changes the 1.0 database.
 
 `make signoff` builds all four and runs the four sign-offs with every own
 check, two sign-off runs at a time. It also compares the final DEFs and
-filled GDS files of 1.0, 1.1 and 2.0 with those of their release runs
+filled GDS files of 1.0, 1.1, 2.0 and 3.0 with those of their release runs
 (`runs/release_digests.txt`).
 
 ## Status
 
-Releases 1.0, 1.1 and 2.0 are **signed off**. Their figures below come from
-run 021, the release run of 2.0 from a clean checkout of `7913156`, and
-equal those of the recording runs 012 (1.0), 014 (1.1) and 020 (2.0). The
-figures of 3.0 come from its recording run 028 at commit `1e3c385`.
+Releases 1.0, 1.1, 2.0 and 3.0 are **signed off**. The figures below come
+from run 029, the release run of 3.0 from a clean checkout of `dc13b91`,
+and equal those of the recording runs 012 (1.0), 014 (1.1), 020 (2.0) and
+028 (3.0).
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 |
 |---|---|---|---|---|---|
@@ -113,15 +120,13 @@ table; the reference model, the RTL of every unit and the testbench; the
 flow from synthesis through scan, reset trees, clock trees, routing, the ECO
 stage and fill to a GDS; ECO 1 with its patches, its metal-only script and
 its sign-off; release 2.0 on the compact outline with its settings by
-variant; release 3.0 at 7.50 ns on that outline, signed off in its
-recording run with every own check passing (run 028); the own scan,
+variant; release 3.0 at 7.50 ns on that outline; the whole sign-off run of
+all four releases (run 029); the own scan,
 four-state reset, netlist March, floorplan, density, peak-power, period and
 spare-map checks; and the hand-off views of all four releases with their
 read-back.
 
-What is open: the release run of 3.0 (`make signoff RELEASE=1` of all four
-releases from a clean checkout), with its time and peak memory, has not yet
-been made. The three-lane build, a sizing option, misses its throughput
+What is open: the three-lane build, a sizing option, misses its throughput
 bound by design (1,031 cycles a region against 690) and stands as an open
 row in `signoff/pending`. The released block has four lanes. Control
 mutants 90, 106 and 108 survive and change no port. No ATPG is run, so no
@@ -152,7 +157,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0 and 3.0 their placement, floorplan check, equivalence and early sign-off, and the period check. It took 7 minutes from a clean clone with an empty HOME at `1e3c385` |
 | `make place` | Synthesis, scan, floorplan, power grid, placement and reset trees |
 | `make fill` | Clock trees, routing, the ECO stage, finishing and the filled GDS |
-| `make signoff` | The four releases to their filled GDS, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log` and `build/signoff_fast.log`); `RELEASE=1` runs the release bars instead |
+| `make signoff` | The four releases to their filled GDS, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log` and `build/signoff_fast.log`); `RELEASE=1` runs the release bars instead. It took 93 minutes, with at most 29,098 MB of memory in use, on a 48 GB machine with no swap file (run 029) |
 | `make views` | The hand-off views of 1.0 in `build/views/` (GDS, netlists, SPEF, SDC, LEF, Liberty), and `make views-readback` reads them back |
 | `make spare-map` | The spare-cell map of 1.0 in `build/spare_map.csv` |
 | `make eco1` | Release 1.1: the patched sources, their synthesis, ECO 1 on the final 1.0 database, and its filled GDS |
@@ -162,7 +167,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `make fast` | Release 3.0: the patched sources, their synthesis at 7.50 ns and the whole flow in variant `fast` to its filled GDS |
 | `make fast-views`, `make fast-spare-map`, `make fast-antenna-strict` | The hand-off views of 3.0 with their read-back, its spare-cell map, and the kit's stricter antenna deck on its filled GDS; any other target runs on 3.0 with `VARIANT=fast` |
 | `make check-period` | The `clk_core` period of every mode of every configuration, as sign-off reads it |
-| `make release-digests` | Compares the final DEFs and filled GDS files of 1.0, 1.1 and 2.0 with those of their release runs |
+| `make release-digests` | Compares the final DEFs and filled GDS files of 1.0, 1.1, 2.0 and 3.0 with those of their release runs |
 | `make eco-mutants`, `make antenna-strict` | Mutants of the new logic, and the kit's stricter antenna deck on the filled GDS of 1.1 |
 | `make power-workloads` | Power and drop of both peak workloads, naming the peak |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
