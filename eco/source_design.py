@@ -3,9 +3,11 @@
 # ---------------------------------------------------------------------------
 """Writes design.json for a patched copy of rtl/, model/ and tb/.
 
-python3 eco/source_design.py design.json COPY [PERIOD] > COPY/design.json
+python3 eco/source_design.py design.json COPY [PERIOD [PLUSARGS...]] > COPY/design.json
 
-PERIOD, in ns, replaces the period and target of the first clock.
+PERIOD, in ns, replaces the period and target of the first clock. Each
+PLUSARGS replaces the bench run whose plusargs it begins with, or else
+adds a run.
 """
 
 import json
@@ -30,6 +32,13 @@ def main():
         period = float(sys.argv[3])
         design["clocks"][0]["period_ns"] = period
         design["clocks"][0]["target_ns"] = period
+    runs = design["bench"]["plusargs"]
+    for extra in sys.argv[4:]:
+        matches = [i for i, run in enumerate(runs) if extra.startswith(run + " ")]
+        if matches:
+            runs[matches[0]] = extra
+        else:
+            runs.append(extra)
 
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
