@@ -54,13 +54,34 @@ BENCH_PERIOD   := +period_ns=$(FAST_PERIOD)
 export CLK_CORE_PERIOD := $(FAST_PERIOD)
 endif
 
+# Release 3.1 is 3.0 with its power recovered: the grade's period and
+# outline, and sources with two more patches (lowpower/lowpower.mk).
+# Trials are variants named lowpower_*.
+LOWPOWER_SRC_DIR := $(BUILD)/lowpower/src
+ifneq ($(filter lowpower%,$(VARIANT)),)
+SYNTH_DIR      := $(BUILD)/lowpower/synth
+RTL_FILES      := $(addprefix $(LOWPOWER_SRC_DIR)/,$(shell cat rtl/files.f))
+BENCH_FILES    := $(addprefix $(LOWPOWER_SRC_DIR)/,$(shell cat tb/files.f))
+EQUIV_DIR      := $(realpath $(BUILD))/$(VARIANT)/equivalence
+CHECKS         := $(BUILD)/$(VARIANT)/checks
+SIGNOFF_CONFIG := signoff/barbel_rfc_lowpower.toml
+SIGNOFF_OUT    := $(BUILD)/$(VARIANT)/signoff
+VIEWS          := $(abspath $(BUILD))/$(VARIANT)/views
+READBACK       := $(abspath $(BUILD))/$(VARIANT)/views_readback
+SPARE_MAP      := $(abspath $(BUILD))/$(VARIANT)/spare_map.csv
+PICTURE        := $(abspath $(BUILD))/$(VARIANT)/layout.png
+BENCH_PERIOD   := +period_ns=$(FAST_PERIOD)
+export CLK_CORE_PERIOD := $(FAST_PERIOD)
+endif
+
 .PHONY: all synth floorplan place check-floorplan check-floorplan-selftest clean
-.PHONY: cts clock-report grt route eco finish timing-report fill density density-check picture layout
+.PHONY: cts clock-report clock-tree-report grt route eco finish timing-report fill density density-check picture layout
 all: place check-floorplan
 
 include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
+include lowpower/lowpower.mk
 include scripts/period.mk
 
 # ---------------------------------------------------------------------------
@@ -113,7 +134,8 @@ $(RESULTS)/power.stamp: FORCE
 	$(call stamp,$@,flow/pdn.tcl flow/power_taps.tcl,$(RESULTS)/2_4_floorplan_pdn.odb)
 
 $(RESULTS)/place.stamp: FORCE
-	$(call stamp,$@,flow/config.mk flow/scan_stitch.tcl flow/read_registers.tcl flow/reset_tree.tcl flow/start_buffer.tcl flow/parasitics.tcl flow/spares.tcl,$(RESULTS)/3_1_place_gp_skip_io.odb)
+	$(call stamp,$@,flow/config.mk flow/scan_stitch.tcl flow/read_registers.tcl flow/clock_gate_place.tcl flow/reset_tree.tcl \
+	    flow/start_buffer.tcl flow/parasitics.tcl flow/spares.tcl,$(RESULTS)/3_1_place_gp_skip_io.odb)
 
 floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/floorplan.stamp $(RESULTS)/power.stamp
 	$(FLOW) floorplan
@@ -147,6 +169,11 @@ cts: place $(RESULTS)/cts.stamp
 
 clock-report: cts
 	$(FLOW) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=4_3_clock_report \
+	    CLOCK_DB=$(RESULTS)/4_cts.odb
+
+# levels, buffers and insertion delay of the tree behind each clock gate
+clock-tree-report: cts
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/clock_tree_report.tcl) RUN_LOG_NAME_STEM=4_5_clock_tree_report \
 	    CLOCK_DB=$(RESULTS)/4_cts.odb
 
 grt: cts $(RESULTS)/grt.stamp
@@ -286,7 +313,12 @@ ci:
 	    "fast-check-floorplan=$(FAST) check-floorplan check-floorplan-selftest" \
 	    "check-period=$(MAKE) --no-print-directory eco-synth check-period check-period-selftest" \
 	    "fast-equivalence=$(FAST) equivalence" \
-	    "fast-early=$(FAST) signoff-early"
+	    "fast-early=$(FAST) signoff-early" \
+	    "lowpower-function=$(MAKE) --no-print-directory lowpower-function lowpower-source-selftest" \
+	    "lowpower-place=$(MAKE) --no-print-directory lowpower-place" \
+	    "lowpower-check-floorplan=$(LOWPOWER) check-floorplan check-floorplan-selftest" \
+	    "lowpower-equivalence=$(LOWPOWER) equivalence" \
+	    "lowpower-early=$(LOWPOWER) signoff-early"
 
 # ---------------------------------------------------------------------------
 # Layout picture
@@ -303,62 +335,103 @@ doc/layout_compact.png: compact
 	convert $(BUILD)/compact/layout.png -resize 800x -colors 64 $@
 
 # ---------------------------------------------------------------------------
-# Power of both peak workloads
+# Power of the full-rate windows
 # ---------------------------------------------------------------------------
 
-# The sign-off power and drop checks run once on each workload: full-rate
-# capture followed by classification, and March on all ten SRAMs. The
-# script then reads both reports, and fails where either check did.
+# The peak is the larger of two windows: full-rate capture with the
+# classification of that region, and the March program with the highest
+# power. Bound into the bench on the RTL, a probe prints the windows' times,
+# which the netlist's run repeats exactly at the same seed and period.
+# Sign-off's power check then runs once per window on a copy of the
+# configuration, every March program by power alone, and the capture
+# window, the highest program and idle with the static drop. Idle is the
+# idle run of release 3.1's bench, which only writes registers, so it runs
+# on every release. The script fails unless every check passed and the
+# configuration's own window is the peak.
 SIGNOFF_CONFIG ?= signoff/barbel_rfc.toml
 SIGNOFF_OUT    ?= $(BUILD)/signoff
+POWER_DIR       = $(SIGNOFF_OUT)/power_windows
+POWER_SIGNOFF   = { $(SIGNOFF) run $(POWER_DIR)/cfg/$(1).toml --only $(2) --out $(POWER_DIR)/$(1) -j 4 \
+                    > $(POWER_DIR)/$(1).log 2>&1; echo "$(1): $$(tail -n 1 $(POWER_DIR)/$(1).log)"; }
+POWER_PROGRAMS  = $(shell awk -F, '$$1 ~ /^march_/ {print $$1}' $(POWER_DIR)/windows.csv 2>/dev/null)
 
-.PHONY: power-workloads power-workloads-selftest
-power-workloads:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_run=test=workload \
-	    --out $(SIGNOFF_OUT)/power_capture -j 8 || true
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only power,ir -D power_run=test=march \
-	    --out $(SIGNOFF_OUT)/power_march -j 8 || true
-	python3 scripts/peak_power.py capture=$(SIGNOFF_OUT)/power_capture/report.json \
-	    march=$(SIGNOFF_OUT)/power_march/report.json
+.PHONY: power-windows-probe power-workloads power-workloads-selftest
+power-windows-probe:
+	test -f $(LOWPOWER_DESIGN) || { echo "power-windows: $(LOWPOWER_DESIGN) not found, make lowpower-source first"; exit 1; }
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+	for test in workload march; do \
+	    timeout $(SIM_LIMIT) $(call simulate,barbel_rfc_tb,$(CELL_MODELS) $(SRAM_MODELS), \
+	        $(RTL_FILES) $(BENCH_FILES) scripts/power_windows_probe.sv,+test=$$test $(BENCH_PERIOD)) \
+	        > $(POWER_DIR)/probe_$$test.log 2>&1; \
+	    grep -qx 'BENCH PASS' $(POWER_DIR)/probe_$$test.log \
+	        || { echo "power-windows: probe run $$test failed"; exit 1; }; \
+	done
+	python3 scripts/power_windows.py idle-design $(SIGNOFF_CONFIG) $(LOWPOWER_DESIGN) $(POWER_DIR)/idle_design.json
+	python3 scripts/power_windows.py configs $(SIGNOFF_CONFIG) $(POWER_DIR)/probe_workload.log \
+	    $(POWER_DIR)/probe_march.log $(POWER_DIR)/idle_design.json $(POWER_DIR)
 
-# a report without its power breakdown must be refused
+power-workloads: power-windows-probe
+	$(MAKE) --no-print-directory power-workloads-runs
+
+.PHONY: power-workloads-runs
+power-workloads-runs:
+	{ for program in $(POWER_PROGRAMS); do echo "$$program power"; done; echo "capture power,ir"; } \
+	    | xargs -P 3 -L 1 sh -c '$(call POWER_SIGNOFF,$$0,$$1)'
+	python3 scripts/power_windows.py pick $(POWER_DIR)
+	$(call POWER_SIGNOFF,march_peak,power$(comma)ir) & $(call POWER_SIGNOFF,idle,power$(comma)ir) & wait
+	python3 scripts/power_windows.py judge $(SIGNOFF_CONFIG) $(POWER_DIR) | tee $(POWER_DIR)/summary.txt
+	grep -qx 'POWER WINDOWS PASS' $(POWER_DIR)/summary.txt
+
+# the configuration with its window 1 ns late must fail
 power-workloads-selftest:
-	if python3 scripts/peak_power.py capture=tests/cases/power_report_without_leakage.json \
-	    march=tests/cases/power_report_without_leakage.json; then \
-	    echo "selftest: peak power accepted a report without its figures"; exit 1; fi
-	@echo "selftest: peak power rejects a report without its figures"
+	python3 scripts/power_windows.py late-window $(SIGNOFF_CONFIG) $(POWER_DIR)/late_window.toml
+	if python3 scripts/power_windows.py judge $(POWER_DIR)/late_window.toml $(POWER_DIR) \
+	    > $(POWER_DIR)/selftest.log 2>&1; then \
+	    echo "selftest: power windows passed a configuration whose window is not the peak"; exit 1; fi
+	grep "the peak window's is" $(POWER_DIR)/selftest.log
+	@echo "selftest: power windows reject a configuration whose window is not the peak"
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
 # From a clean checkout: the release 1.0 layout to the filled GDS, ECO 1
-# on it, and releases 2.0 and 3.0 laid out afresh, then for each of the four
-# the whole sign-off run, the project's own checks and the hand-off views,
-# the 1.0 reports of the run record too. The four chains run side by side,
-# each a make of its own without parallel jobs, because its steps run
-# targets that must follow one another. Every step runs, each chain writes
-# its own log, and a summary line counts its steps. Only two whole sign-off
-# runs fit in the machine's 48 GB at once (three side by side reached 43 GB
-# in run 021), so those and the power runs take one of two slots. The used
-# memory is sampled every 20 s, and its peak is printed at the end (29 GB
-# for the four chains in run 029). The runs
-# renew runs/signoff.csv; with RELEASE=1 they run the release bars instead,
+# on it, and releases 2.0, 3.0 and 3.1 laid out afresh, then for each of
+# the five the whole sign-off run, the project's own checks and the hand-off
+# views, the 1.0 reports of the run record too. The layouts are built by
+# one make with up to three jobs, since ECO 1 waits for 1.0 and the others
+# are independent. The five chains then run side by side, each a make of
+# its own without parallel jobs, because its steps run targets that must
+# follow one another. Every step runs, each chain writes its own log, and
+# a summary line counts its steps. Only two whole sign-off runs fit in the
+# machine's 48 GB at once (three side by side reached 43 GB in run 021), so
+# those and the power runs take one of two slots. The used memory is
+# sampled every 20 s, and its peak is printed at the end. The runs renew
+# runs/signoff.csv; with RELEASE=1 they run the release bars instead,
 # which compare each run with the committed file.
 SIGNOFF_FLAGS  = $(if $(RELEASE),--release,--record)
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_SLOTS ?= 2
+LAYOUT_JOBS   ?= 3
 SLOT           = scripts/run_slot.sh $(abspath $(BUILD))/signoff_slots $(SIGNOFF_SLOTS)
 CHAIN          = $(MAKE) --no-print-directory SIGNOFF_JOBS=5
-CHAINS         = base eco1 compact fast
+CHAINS         = base eco1 compact fast lowpower
 CHAIN_LOGS     = $(foreach chain,$(CHAINS),$(BUILD)/signoff_$(chain).log)
 
-.PHONY: signoff signoff-base
-signoff: fill eco1 compact fast
+.PHONY: signoff signoff-base signoff-layouts
+signoff-layouts: fill eco1 compact fast lowpower
+
+signoff:
 	@echo "signoff: logs in $(CHAIN_LOGS)"
 	rm -rf $(BUILD)/signoff_slots
+	mkdir -p $(BUILD)
 	while true; do free -m | awk '/^Mem:/ {print $$3}'; sleep 20; done > $(BUILD)/signoff_memory.txt & sampler=$$!; \
-	start=$$(date +%s); pids=""; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(LAYOUT_JOBS) signoff-layouts > $(BUILD)/signoff_layouts.log 2>&1 \
+	    || { kill $$sampler; tail -30 $(BUILD)/signoff_layouts.log; exit 1; }; \
+	echo "signoff: layouts built in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	pids=""; \
 	for chain in $(CHAINS); do $(CHAIN) signoff-$$chain > $(BUILD)/signoff_$$chain.log 2>&1 & pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	kill $$sampler; \
@@ -556,7 +629,7 @@ signoff-compact:
 	    "compact-check-scan=$(COMPACT) check-scan SCAN_STAGE=final check-scan-selftest" \
 	    "compact-check-reset-x=$(COMPACT) check-reset-x RESET_X_FILES=$(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/compact/6_final.v" \
 	    "compact-check-bist-netlist=$(COMPACT) check-bist-netlist BIST_STAGE=final check-bist-netlist-selftest" \
-	    "compact-power-workloads=$(SLOT) $(COMPACT) power-workloads" \
+	    "compact-power-workloads=$(SLOT) $(COMPACT) power-workloads power-workloads-selftest" \
 	    "compact-density=$(COMPACT) density-check" \
 	    "compact-reports=$(COMPACT) timing-report clock-report picture" \
 	    "compact-spare-map=$(COMPACT) spare-map spare-map-selftest" \
@@ -606,7 +679,7 @@ signoff-fast:
 	    "fast-check-scan=$(FAST) check-scan SCAN_STAGE=final check-scan-selftest" \
 	    "fast-check-reset-x=$(FAST) check-reset-x RESET_X_FILES=$(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/fast/6_final.v" \
 	    "fast-check-bist-netlist=$(FAST) check-bist-netlist BIST_STAGE=final check-bist-netlist-selftest" \
-	    "fast-power-workloads=$(SLOT) $(FAST) power-workloads" \
+	    "fast-power-workloads=$(SLOT) $(FAST) power-workloads power-workloads-selftest" \
 	    "fast-density=$(FAST) density-check" \
 	    "fast-reports=$(FAST) timing-report clock-report picture" \
 	    "fast-spare-map=$(FAST) spare-map spare-map-selftest" \
@@ -624,3 +697,62 @@ fast-antenna-strict: fast
 doc/layout_fast.png: fast
 	$(FAST) picture
 	convert $(BUILD)/fast/layout.png -resize 800x -colors 64 $@
+
+# ---------------------------------------------------------------------------
+# Release 3.1, the power recovery of 3.0
+# ---------------------------------------------------------------------------
+
+# The patched copy of lowpower-source comes first, since the variant's make
+# reads its file list.
+LOWPOWER        = $(MAKE) --no-print-directory VARIANT=lowpower
+LOWPOWER_CONFIG = signoff/barbel_rfc_lowpower.toml
+LOWPOWER_FINAL  = $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/lowpower
+
+.PHONY: lowpower-synth lowpower-place lowpower lowpower-views lowpower-spare-map lowpower-function
+.PHONY: signoff-lowpower lowpower-antenna-strict
+lowpower-synth: lowpower-source
+	$(LOWPOWER) synth
+
+lowpower-place: lowpower-source
+	$(LOWPOWER) place
+
+lowpower: lowpower-source
+	$(LOWPOWER) fill
+
+lowpower-views: lowpower
+	$(LOWPOWER) timing-report views views-readback
+
+lowpower-spare-map: lowpower
+	$(LOWPOWER) spare-map
+
+# the patched testbench on the patched RTL
+lowpower-function: lowpower-source
+	$(SIGNOFF) run $(LOWPOWER_CONFIG) --only lock,design,bench --out $(BUILD)/lowpower/signoff/function -j 8
+
+# The own checks of 3.0 on the release's layout and netlist. Sign-off runs
+# from here, outside the variant's make, so that CLK_CORE_PERIOD reaches
+# its modes only from the configuration.
+signoff-lowpower:
+	scripts/ci_steps.sh \
+	    "signoff-lowpower=$(SLOT) $(SIGNOFF) run $(LOWPOWER_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/lowpower/signoff/barbel_rfc_lowpower -j $(SIGNOFF_JOBS)" \
+	    "lowpower-check-floorplan=$(LOWPOWER) check-floorplan check-floorplan-selftest" \
+	    "lowpower-check-scan=$(LOWPOWER) check-scan SCAN_STAGE=final check-scan-selftest" \
+	    "lowpower-check-reset-x=$(LOWPOWER) check-reset-x RESET_X_FILES=$(LOWPOWER_FINAL)/6_final.v" \
+	    "lowpower-check-bist-netlist=$(LOWPOWER) check-bist-netlist BIST_STAGE=final check-bist-netlist-selftest" \
+	    "lowpower-power-workloads=$(SLOT) $(LOWPOWER) power-workloads power-workloads-selftest" \
+	    "lowpower-density=$(LOWPOWER) density-check" \
+	    "lowpower-reports=$(LOWPOWER) timing-report clock-report picture" \
+	    "lowpower-spare-map=$(LOWPOWER) spare-map spare-map-selftest" \
+	    "lowpower-views=$(LOWPOWER) views views-readback" \
+	    "lowpower-antenna-strict=$(MAKE) --no-print-directory lowpower-antenna-strict"
+
+# the kit's stricter antenna deck on the release's filled GDS
+lowpower-antenna-strict: lowpower
+	$(MAKE) --no-print-directory antenna-strict antenna-strict-selftest \
+	    ECO_FILLED=$(LOWPOWER_FINAL)/6_final_filled.gds \
+	    ANTENNA_DIR=$(abspath $(BUILD))/lowpower/antenna_strict
+
+# the picture of release 3.1
+doc/layout_lowpower.png: lowpower
+	$(LOWPOWER) picture
+	convert $(BUILD)/lowpower/layout.png -resize 800x -colors 64 $@

@@ -7,7 +7,6 @@ design  = "design.json"
 
 [vars]
 results   = "build/flow/results/ihp-sg13g2/barbel_rfc/base"
-power_run = "test=march"
 
 [files]
 synth = "build/synth/barbel_rfc.v"
@@ -99,14 +98,17 @@ reason = "held from before the acknowledge rises until the request falls; the AH
 # Power
 # ---------------------------------------------------------------------------
 
-# March on all ten SRAMs is the peak workload (90.6 mW against 21.4 mW for
-# full-rate capture and classification in run 012), so the whole run judges
-# the drop at its power, and make power-workloads judges both. The ten feed
-# points are the chip's straps, five per rail on the north and south edges
-# (flow/power_taps.tcl writes the same list).
+# The peak window is the March program of the highest power (March C- on
+# row stripes, 132.7 mW against 80.3 mW for the capture window), without
+# the host's reprogramming around it. make power-workloads finds it and
+# judges every window. The ten feed points are the chip's straps, five per
+# rail on the north and south edges (flow/power_taps.tcl writes the same
+# list).
 [power]
 mode        = "func"
-workload    = "$power_run"
+workload    = "test=march"
+from_ns     = 57920.250
+to_ns       = 111425.250
 sources.VDD = [["TopMetal2", 122.55, 1582.70], ["TopMetal2", 1073.67, 1582.70], ["TopMetal2", 2024.79, 1582.70],
                ["TopMetal2", 598.11, 8.68], ["TopMetal2", 1549.23, 8.68]]
 sources.VSS = [["TopMetal2", 837.99, 1575.70], ["TopMetal2", 1783.51, 1575.70],

@@ -8,7 +8,6 @@ design  = "build/fast/design.json"
 
 [vars]
 results   = "build/flow/results/ihp-sg13g2/barbel_rfc/fast"
-power_run = "test=march"
 
 [files]
 synth = "build/fast/synth/barbel_rfc.v"
@@ -117,13 +116,16 @@ reason = "held from before the acknowledge rises until the request falls; the AH
 # Power
 # ---------------------------------------------------------------------------
 
-# March on all ten SRAMs is the peak workload of release 1.0, and make
-# power-workloads judges both workloads on this layout at 7.50 ns. The ten feed points
-# are the chip's straps, five per rail on the north and south edges of the
-# compact outline (flow/power_taps.tcl writes the same list).
+# The peak window is the March program of the highest power, without the
+# host's reprogramming around it. make power-workloads finds it and judges
+# every window. The ten feed points are the chip's straps, five per rail on
+# the north and south edges of the compact outline (flow/power_taps.tcl
+# writes the same list).
 [power]
 mode        = "func"
-workload    = "$power_run"
+workload    = "test=march"
+from_ns     = 50253.750
+to_ns       = 96378.750
 sources.VDD = [["TopMetal2", 112.54, 1450.40], ["TopMetal2", 983.60, 1450.40], ["TopMetal2", 1854.65, 1450.40],
                ["TopMetal2", 548.07, 8.68], ["TopMetal2", 1419.13, 8.68]]
 sources.VSS = [["TopMetal2", 767.93, 1443.40], ["TopMetal2", 1633.39, 1443.40],
