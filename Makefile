@@ -344,15 +344,18 @@ doc/layout_compact.png: compact
 # which the netlist's run repeats exactly at the same seed and period.
 # Sign-off's power check then runs once per window on a copy of the
 # configuration, every March program by power alone, and the capture
-# window, the highest program and idle with the static drop. Idle is the
-# idle run of release 3.1's bench, which only writes registers, so it runs
-# on every release. The script fails unless every check passed and the
+# window, the highest program, the dense capture window and idle with the
+# static drop. The dense and idle runs of release 3.1's bench mark their
+# own windows and set the block up by register writes alone, so they run on
+# every release. Dense writes every bank in every capture cycle, which the
+# workload run no longer does once 3.1 leaves a bank with an all-zero slice
+# disabled. The script fails unless every check passed and the
 # configuration's own window is the peak.
 SIGNOFF_CONFIG ?= signoff/barbel_rfc.toml
 SIGNOFF_OUT    ?= $(BUILD)/signoff
 POWER_DIR       = $(SIGNOFF_OUT)/power_windows
 POWER_SIGNOFF   = { $(SIGNOFF) run $(POWER_DIR)/cfg/$(1).toml --only $(2) --out $(POWER_DIR)/$(1) -j 4 \
-                    > $(POWER_DIR)/$(1).log 2>&1; echo "$(1): $$(tail -n 1 $(POWER_DIR)/$(1).log)"; }
+                    > $(POWER_DIR)/$(1).log 2>&1; echo "$(1): $$(tail -n 1 $(POWER_DIR)/$(1).log | cut -d" " -f1-3)"; }
 POWER_PROGRAMS  = $(shell awk -F, '$$1 ~ /^march_/ {print $$1}' $(POWER_DIR)/windows.csv 2>/dev/null)
 
 .PHONY: power-windows-probe power-workloads power-workloads-selftest
@@ -367,16 +370,17 @@ power-windows-probe:
 	    grep -qx 'BENCH PASS' $(POWER_DIR)/probe_$$test.log \
 	        || { echo "power-windows: probe run $$test failed"; exit 1; }; \
 	done
-	python3 scripts/power_windows.py idle-design $(SIGNOFF_CONFIG) $(LOWPOWER_DESIGN) $(POWER_DIR)/idle_design.json
+	python3 scripts/power_windows.py bench-design $(SIGNOFF_CONFIG) $(LOWPOWER_DESIGN) $(POWER_DIR)/bench_design.json
 	python3 scripts/power_windows.py configs $(SIGNOFF_CONFIG) $(POWER_DIR)/probe_workload.log \
-	    $(POWER_DIR)/probe_march.log $(POWER_DIR)/idle_design.json $(POWER_DIR)
+	    $(POWER_DIR)/probe_march.log $(POWER_DIR)/bench_design.json $(POWER_DIR)
 
 power-workloads: power-windows-probe
 	$(MAKE) --no-print-directory power-workloads-runs
 
 .PHONY: power-workloads-runs
 power-workloads-runs:
-	{ for program in $(POWER_PROGRAMS); do echo "$$program power"; done; echo "capture power,ir"; } \
+	{ for program in $(POWER_PROGRAMS); do echo "$$program power"; done; echo "capture power,ir"; \
+	    echo "dense power,ir"; } \
 	    | xargs -P 3 -L 1 sh -c '$(call POWER_SIGNOFF,$$0,$$1)'
 	python3 scripts/power_windows.py pick $(POWER_DIR)
 	$(call POWER_SIGNOFF,march_peak,power$(comma)ir) & $(call POWER_SIGNOFF,idle,power$(comma)ir) & wait

@@ -10,7 +10,7 @@ LOWPOWER_DIR     := $(BUILD)/lowpower
 LOWPOWER_SRC     := $(LOWPOWER_DIR)/src
 LOWPOWER_DESIGN  := $(LOWPOWER_DIR)/design.json
 LOWPOWER_PATCHES ?= lowpower/rtl.patch lowpower/tb.patch
-LOWPOWER_TESTS   := "+test=resets +then=edges" "+test=collisions +then=idle"
+LOWPOWER_TESTS   := "+test=resets +then=edges" "+test=collisions +then=idle" "+test=registers +then=dense"
 
 .PHONY: lowpower-source lowpower-source-selftest
 

@@ -4,13 +4,14 @@
 # ---------------------------------------------------------------------------
 """Power of a release on its full-rate windows.
 
-power_windows.py configs CONFIG WORKLOAD_LOG MARCH_LOG IDLE_DESIGN OUT
+power_windows.py configs CONFIG WORKLOAD_LOG MARCH_LOG BENCH_DESIGN OUT
     Reads the window marks of the probe runs and writes OUT/windows.csv and
     one copy of CONFIG for each window (OUT/cfg/NAME.toml), in which only
-    the power run, its window and, for idle, the design change.
-power_windows.py idle-design CONFIG BENCH_DESIGN OUT_JSON
-    Writes the design of CONFIG with the bench and model of BENCH_DESIGN,
-    whose bench holds the idle run.
+    the power run, its window and, for the dense and idle runs, the design
+    change.
+power_windows.py bench-design CONFIG LOWPOWER_DESIGN OUT_JSON
+    Writes the design of CONFIG with the bench and model of release 3.1,
+    whose bench holds the dense and idle runs.
 power_windows.py pick OUT
     Copies the configuration of the March program with the highest power
     to OUT/cfg/march_peak.toml.
@@ -18,9 +19,9 @@ power_windows.py late-window CONFIG OUT_TOML
     Writes CONFIG with its power window ending 1 ns late, for the selftest.
 power_windows.py judge CONFIG OUT
     Prints every window's figures and the peak, and fails unless each
-    report holds its figures, power and drop passed on the capture window,
-    the highest March program and idle, and CONFIG's own power window is
-    the peak window.
+    report holds its figures, power and drop passed on both capture
+    windows, the highest March program and idle, and CONFIG's own power
+    window is the peak window.
 """
 import csv
 import json
@@ -30,7 +31,8 @@ import sys
 
 KINDS = ["macro_power_mw", "sequential_power_mw", "clock_power_mw", "combinational_power_mw",
          "leakage_power_mw"]
-IDLE_FIGURES = ("idle_from_ns", "idle_to_ns")
+# windows that the run marks itself, with release 3.1's bench
+FIGURE_WINDOWS = [("dense", "+test=dense"), ("idle", "+test=idle")]
 MIN_WORDS = 512
 
 
@@ -121,7 +123,7 @@ def configured_window(text):
     return values
 
 
-def command_configs(config, workload_log, march_log, idle_design, out):
+def command_configs(config, workload_log, march_log, bench_design, out):
     with open(config) as handle:
         text = handle.read()
     windows = windows_of(workload_log, march_log)
@@ -133,22 +135,23 @@ def command_configs(config, workload_log, march_log, idle_design, out):
             writer.writerow([name, run, f"{start:.3f}", f"{end:.3f}", count])
             with open(os.path.join(out, "cfg", f"{name}.toml"), "w") as cfg:
                 cfg.write(with_window(text, run, start, end))
-        writer.writerow(["idle", "test=idle", IDLE_FIGURES[0], IDLE_FIGURES[1], 0])
-    with open(os.path.join(out, "cfg", "idle.toml"), "w") as cfg:
-        cfg.write(with_window(text, "test=idle", *IDLE_FIGURES, design=idle_design))
+        for name, run in FIGURE_WINDOWS:
+            writer.writerow([name, run, f"{name}_from_ns", f"{name}_to_ns", 0])
+            with open(os.path.join(out, "cfg", f"{name}.toml"), "w") as cfg:
+                cfg.write(with_window(text, run, f"{name}_from_ns", f"{name}_to_ns", design=bench_design))
     for name, run, start, end, count in windows:
         print(f"power windows: {name:<10} {run:<14} {start:>12.3f} {end:>12.3f} ns  {count}")
     return 0
 
 
-def command_idle_design(config, bench_design, out_json):
+def command_bench_design(config, lowpower_design, out_json):
     with open(config) as handle:
         found = re.search(r'^design\s*=\s*"([^"]+)"', handle.read(), flags=re.M)
     if not found:
         raise WindowError(f"{config}: no design line")
     with open(found.group(1)) as handle:
         design = json.load(handle)
-    with open(bench_design) as handle:
+    with open(lowpower_design) as handle:
         bench = json.load(handle)
     design["bench"] = bench["bench"]
     design["model"] = bench["model"]
@@ -230,25 +233,23 @@ def command_judge(config, out):
     if highest != max(powers, key=powers.get):
         raise WindowError(f"{out}: march_peak.txt names {highest}, not the highest program")
 
-    judged = {"capture": read_report(out, "capture", True),
-              "march_peak": read_report(out, "march_peak", True),
-              "idle": read_report(out, "idle", True)}
+    judged = {name: read_report(out, name, True) for name in ("capture", "dense", "march_peak", "idle")}
 
     header = f"{'window':<12}{'from_ns':>12}{'to_ns':>12}{'power_mw':>10}{'energy_nj':>11}{'drop_pct':>10}" + \
              "".join(f"{key.replace('_power_mw', ''):>15}" for key in KINDS)
     print(header)
-    for name in ["capture"] + sorted(powers, key=lambda n: int(n.split("_")[1])):
-        figures = read_report(out, name, False)
+    for name in ["capture"] + sorted(powers, key=lambda n: int(n.split("_")[1])) + ["dense", "idle"]:
+        figures = judged[name] if name in judged else read_report(out, name, False)
         row = rows[name]
         drop = judged["march_peak"]["ir_drop_pct"] if name == highest else \
-            judged["capture"]["ir_drop_pct"] if name == "capture" else None
-        print(f"{name:<12}{float(row['from_ns']):>12.3f}{float(row['to_ns']):>12.3f}"
+            figures["ir_drop_pct"] if name in judged else None
+        times = [row["from_ns"], row["to_ns"]]
+        times = [f"{float(t):.3f}" if t[0].isdigit() else "figure" for t in times]
+        print(f"{name:<12}{times[0]:>12}{times[1]:>12}"
               f"{figures['power_mw']:>10.2f}{figures['workload_energy_nj']:>11.1f}"
               f"{(f'{drop:.3f}' if drop is not None else '-'):>10}"
               + "".join(f"{figures[key]:>15.2f}" for key in KINDS))
     idle = judged["idle"]
-    print(f"{'idle':<12}{'figure':>12}{'figure':>12}{idle['power_mw']:>10.2f}{idle['workload_energy_nj']:>11.1f}"
-          f"{idle['ir_drop_pct']:>10.3f}" + "".join(f"{idle[key]:>15.2f}" for key in KINDS))
 
     failures = []
     for name, figures in judged.items():
@@ -256,8 +257,10 @@ def command_judge(config, out):
             if figures[f"{check}_status"] != "pass":
                 failures.append(f"{name}: {check} {figures[f'{check}_status']}")
 
-    peak_name = "capture" if judged["capture"]["power_mw"] >= judged["march_peak"]["power_mw"] else highest
-    peak_figures = judged["capture"] if peak_name == "capture" else judged["march_peak"]
+    # the peak is the largest of both capture windows and the March window
+    candidates = {"capture": judged["capture"], "dense": judged["dense"], highest: judged["march_peak"]}
+    peak_name = max(candidates, key=lambda name: candidates[name]["power_mw"])
+    peak_figures = candidates[peak_name]
     print(f"peak: {peak_name}, {peak_figures['power_mw']:.3f} mW, drop {peak_figures['ir_drop_pct']:.3f}%")
     print(f"idle: {idle['power_mw']:.3f} mW")
 
@@ -266,8 +269,10 @@ def command_judge(config, out):
     peak_row = rows[peak_name]
     expected = {"workload": peak_row["run"], "from_ns": peak_row["from_ns"], "to_ns": peak_row["to_ns"]}
     for key, value in expected.items():
-        same = configured[key] == value if key == "workload" else \
-            abs(float(configured[key]) - float(value)) < 0.0005
+        try:
+            same = abs(float(configured[key]) - float(value)) < 0.0005
+        except ValueError:
+            same = configured[key] == value
         if not same:
             failures.append(f"{config}: [power] {key} is {configured[key]}, the peak window's is {value}")
 
@@ -278,7 +283,7 @@ def command_judge(config, out):
 
 
 def main(arguments):
-    commands = {"configs": (command_configs, 5), "idle-design": (command_idle_design, 3),
+    commands = {"configs": (command_configs, 5), "bench-design": (command_bench_design, 3),
                 "late-window": (command_late_window, 2),
                 "pick": (command_pick, 1), "judge": (command_judge, 2)}
     if not arguments or arguments[0] not in commands or len(arguments) - 1 != commands[arguments[0]][1]:
