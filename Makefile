@@ -159,7 +159,7 @@ $(RESULTS)/grt.stamp: FORCE
 	$(call stamp,$@,flow/global_route.tcl,$(RESULTS)/5_1_grt.odb)
 
 $(RESULTS)/detail.stamp: FORCE
-	$(call stamp,$@,flow/decap.tcl,$(RESULTS)/5_2_route.odb)
+	$(call stamp,$@,flow/decap.tcl flow/power_recovery.tcl,$(RESULTS)/5_2_route.odb)
 
 $(RESULTS)/eco.stamp: FORCE
 	$(call stamp,$@,flow/eco.tcl flow/backend.mk,$(RESULTS)/5_4_eco.odb)
@@ -354,7 +354,8 @@ doc/layout_compact.png: compact
 SIGNOFF_CONFIG ?= signoff/barbel_rfc.toml
 SIGNOFF_OUT    ?= $(BUILD)/signoff
 POWER_DIR       = $(SIGNOFF_OUT)/power_windows
-POWER_SIGNOFF   = { $(SIGNOFF) run $(POWER_DIR)/cfg/$(1).toml --only $(2) --out $(POWER_DIR)/$(1) -j 4 \
+POWER_FLAGS    ?=
+POWER_SIGNOFF   = { $(SIGNOFF) run $(POWER_DIR)/cfg/$(1).toml --only $(2) --out $(POWER_DIR)/$(1) -j 4 $(POWER_FLAGS) \
                     > $(POWER_DIR)/$(1).log 2>&1; echo "$(1): $$(tail -n 1 $(POWER_DIR)/$(1).log | cut -d" " -f1-3)"; }
 POWER_PROGRAMS  = $(shell awk -F, '$$1 ~ /^march_/ {print $$1}' $(POWER_DIR)/windows.csv 2>/dev/null)
 

@@ -24,6 +24,11 @@ export SRAM_CLOCK_TREE_SHIFT = 0.09
 export SRAM_CLOCK_REPEATER   = sg13g2_buf_8
 export SRAM_CLOCK_STAGE_SEARCH = 0
 
+# the first buffer of each SRAM chain at the root, and the cells between the
+# clock port and the register tree, from the port on
+export SRAM_CLOCK_CHAIN_AT_ROOT = 0
+export SRAM_CLOCK_TREE_DELAY    =
+
 # ---------------------------------------------------------------------------
 # Repair after the tree
 # ---------------------------------------------------------------------------
@@ -45,7 +50,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route and fill
 # ---------------------------------------------------------------------------
 
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)decap.tcl
+# Percent of the paths with setup slack whose cells are downsized once
+# global routing has repaired timing, 0 for none. Where it is above 0,
+# power_recovery.tcl runs ahead of decap.
+export POWER_RECOVERY       = 0
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)$(if $(filter-out 0,$(POWER_RECOVERY)),power_recovery.tcl,decap.tcl)
 
 # More than the rows can hold, so that decap takes every gap of five sites
 # or more and filler only the narrower ones. Decap draws far more Metal1 and

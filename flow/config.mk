@@ -83,6 +83,11 @@ export PRE_RESIZE_TCL                 = $(FLOW_SCRIPTS)reset_tree.tcl
 export POST_RESIZE_TCL                = $(FLOW_SCRIPTS)spares.tcl
 export TNS_END_PERCENT                = 100
 
+# Banks whose mask registers are put back into their channel, and clock
+# gates moved to their registers' centroid, after global placement
+export PLACE_MASK_BANKS =
+export CLOCK_GATE_PLACE = 0
+
 # ---------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ---------------------------------------------------------------------------
@@ -91,13 +96,14 @@ export TNS_END_PERCENT                = 100
 include $(FLOW_SCRIPTS)backend.mk
 
 # ---------------------------------------------------------------------------
-# Releases 2.0 and 3.0 (flow variants compact and fast)
+# Releases 2.0, 3.0 and 3.1 (flow variants compact, fast and lowpower)
 # ---------------------------------------------------------------------------
 
 # The compact outline, derived in the specification's derivative section,
-# also holds the 133 MHz grade. Trials run as variants named compact_* and
-# fast_*, with any setting given on the command line.
-ifneq ($(filter compact% fast%,$(FLOW_VARIANT)),)
+# also holds the 133 MHz grade and its power recovery. Trials run as
+# variants named compact_*, fast_* and lowpower_*, with any setting given
+# on the command line.
+ifneq ($(filter compact% fast% lowpower%,$(FLOW_VARIANT)),)
 export DIE_AREA              = 0 0 2185 1457
 export CORE_AREA             = 20 20 2165 1437
 export FLOORPLAN_BANK8       = west
@@ -113,7 +119,7 @@ endif
 # tree from buffers of size 4 and up, which cut its levels and insertion
 # delay. The period is set in the Makefile, which also gives it to
 # synthesis.
-ifneq ($(filter fast%,$(FLOW_VARIANT)),)
+ifneq ($(filter fast% lowpower%,$(FLOW_VARIANT)),)
 export REPAIR_CAPACITANCE_SCALE = 1.12 0.88
 export LAYER_PARASITICS_FILE    = $(FLOW_SCRIPTS)parasitics.tcl
 export SETUP_SLACK_MARGIN       = 0.2
@@ -132,4 +138,20 @@ export SRAM_CLOCK_LEAD          = 1.0
 export SRAM_CLOCK_REPEATER      = sg13g2_buf_16
 export SRAM_CLOCK_STAGE_SEARCH  = 1
 export ECO_SETUP_MARGIN         = 0.1
+endif
+
+# Release 3.1 keeps the grade's settings and adds the power levers. Bank 6's
+# mask registers go back below its read strip, out of the west edge's
+# 20 um strip. Clock gates stand at their registers' centroid. The register
+# tree starts after two delay buffers and each SRAM chain's first buffer
+# stands at the root, so that every SRAM clock pin can lead by the window of
+# 1.08 to 1.35 ns. Cells with setup slack are downsized on the global
+# routes, ahead of detailed routing.
+ifneq ($(filter lowpower%,$(FLOW_VARIANT)),)
+export PLACE_MASK_BANKS         = 6
+export CLOCK_GATE_PLACE         = 1
+export SRAM_CLOCK_CHAIN_AT_ROOT = 1
+export SRAM_CLOCK_LEAD          = 1.1
+export SRAM_CLOCK_TREE_DELAY    = sg13g2_buf_8 sg13g2_buf_8
+export POWER_RECOVERY           = 100
 endif

@@ -51,6 +51,20 @@ set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set root_y [expr {[$core yMax] / double($dbu) - 10.0}]
 
+# Where the branch cannot run ahead of the registers by the aim, the register
+# tree starts behind the cells of SRAM_CLOCK_TREE_DELAY instead, the first at
+# the port. They go in before the branch and its measurements, and delay
+# every register, so port paths lose their variation on it.
+set delays {}
+foreach master [lreverse $::env(SRAM_CLOCK_TREE_DELAY)] {
+    set loads [lmap iterm [$port_net getITerms] {
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    lappend delays [insert_buffer -buffer_cell $master -load_pins $loads -location [list $root_x $root_y] \
+                        -buffer_name clock_tree_delay -net_name clock_tree_delay]
+}
+foreach delay $delays { [$block findInst [get_full_name $delay]] setDoNotTouch 1 }
+
 proc place_buffer {block master name x y input output} {
     set dbu  [$block getDbUnitsPerMicron]
     set inst [odb::dbInst_create $block $master $name]
@@ -73,6 +87,11 @@ set root [place_buffer $block [$db findMaster sg13g2_buf_16] sram_clock_root_buf
 
 # A chain's buffers are spaced evenly along a path down the center and then
 # along the channel. Its buffer count sets its lead, in steps of one stage.
+# With SRAM_CLOCK_CHAIN_AT_ROOT the first buffer of each chain stands at the
+# root, which then drives short stubs only, and a chain has two stages at
+# least, since one would drive the whole wire and break the SRAMs' clock
+# slew limit. Otherwise the root drives the first wire of every chain, and a
+# chain's lead moves with the counts of the others.
 proc build_chains {block repeater groups stages root_net root_x root_y} {
     set chains {}
     foreach group $groups count $stages {
@@ -84,7 +103,7 @@ proc build_chains {block repeater groups stages root_net root_x root_y} {
         set net $root_net
         set cells {}
         for {set stage 1} {$stage <= $count} {incr stage} {
-            set along [expr {$length * $stage / double($count)}]
+            set along [expr {$length * ($stage - $::env(SRAM_CLOCK_CHAIN_AT_ROOT)) / double($count)}]
             if {$along <= $down} {
                 set x $root_x
                 set y [expr {$root_y + ($leaf_y < $root_y ? -$along : $along)}]
@@ -172,7 +191,7 @@ set stages [lrepeat [llength $groups] [expr {max(2, int(ceil($longest / 300.0)))
 # at or above the aim, or else the longest lead.
 if {$::env(SRAM_CLOCK_STAGE_SEARCH)} {
     set trials [dict create]
-    for {set count 1} {$count <= [lindex $stages 0] + 2} {incr count} {
+    for {set count [expr {1 + $::env(SRAM_CLOCK_CHAIN_AT_ROOT)}]} {$count <= [lindex $stages 0] + 2} {incr count} {
         set chains [build_chains $block $repeater $groups [lrepeat [llength $groups] $count] $root_net $root_x $root_y]
         estimate_parasitics -placement
         set index 0
