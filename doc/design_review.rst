@@ -365,9 +365,17 @@ named by their plusargs (tb/README.rst).
        hold-buffer split) were cited to run 021, whose record does not hold
        them. Re-timed on that database they differ by up to 0.09 ns
      - low
-     - Open. The re-timed values are listed in run 026 beside those of the
-       section, and the section's figures still cite run 021
-     - Run 026
+     - Partly fixed. Every figure of section 14 that cites a run now cites
+       one whose record holds it: the address and mask misses (0.887 and
+       0.136 ns) run 022, the port slacks run 026's re-timing, release 2.0's
+       routed wire (5,245,260 um) runs 020 and 021, and its tree mean, SRAM
+       leads and hold buffers run 028, which lists them beside release 3.0.
+       Figures that no run record holds are marked so. Open: those figures,
+       among them the tree means of 2.035 and 0.834 ns on which the hold
+       bound of section 14.3 rests, and which run 026 re-timed at 1.981 and
+       0.773 ns
+     - Runs 022, 026 and 028. A run that re-times releases 1.0 and 2.0 and
+       records the marked figures would close it
    * - F5
      - The input budgets were worked at the 1.0 ns aim, while the routed
        leads reach 1.30 ns and the window 1.35 ns, where every budget is
@@ -383,3 +391,167 @@ named by their plusargs (tb/README.rst).
      - low
      - Section 14.3 expects a few hold buffers on the BIST inputs
      - Sign-off hold in mbist (run 026)
+
+2 Power recovery
+================
+
+The P rows come from a review of the power recovery plan of release 3.1
+(specification, section 15) by a reader who had no part in it. The reader
+recomputed its figures from the kit's Liberty files of the clock gate, a
+size-8 buffer and both SRAM macros, and worked the gating, mode, window and
+target cases through it. Each finding is listed below with its failing case,
+its severity, the fix now in the specification and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - With the verdict registers gated by E4's valid, the last verdict
+       leaves at ``T+518`` with ``vd_valid`` and ``vd_last`` high, the gate
+       blocks the edge at ``T+519``, and both stay high, so the result
+       sequencer sees location 511 in every later cycle. A sequencer gated
+       by busy gets no edge at ``T`` and never samples ``vd_start``, and the
+       March start and the log overrun bit fail the same way. An enable
+       that holds ``vd_start`` ends the port path at the gate's enable pin,
+       clocked 0.47 to 0.66 ns ahead of the registers at slow, on a path
+       that had -0.06 ns at 7.50 ns before its pin buffer
+     - high
+     - Each enable covers every cycle in which its group must change, its
+       load condition or its own busy or valid state. The verdict gate's
+       enable is ``rd_valid | (|valid_q) | vd_valid``. Registers that change
+       with a port event (busy, ``cap_ready``, ``vd_ready``, the start, the
+       log overrun and restart) stay on the ungated clock, no enable
+       depends on ``vd_start``, and section 15.4 states every enable
+     - ``test=edges`` case 1 (``vd_valid`` and ``vd_last`` low for 60
+       cycles after the last verdict) and its held-log case, and the locked
+       ``test=workload``, at 7.50 ns on RTL and netlists
+   * - P2
+     - At slow a 512x64 read costs 55.9 pJ and a write 66.3 pJ, so ten
+       macros busy in every cycle at 7.50 ns draw at least 71 mW, against
+       the 56.9 mW average of the March run. Nine banks written and then
+       read in every cycle put the capture window near 120 mW, about 1.4%
+       of drop against 1.6%
+     - medium
+     - March is windowed too, one window for each program that runs
+       operations, without the host's reprogramming between programs, and
+       the capture window is measured rather than estimated
+     - The windowed power runs of every release, ``make power-workloads``
+   * - P3
+     - In the capture window every cycle writes or reads all nine banks, so
+       gating saves only the idle half of the read and capture registers,
+       about 6.9 mW, and 10 to 14 mW with the rest, 8 to 12% of 120 mW. A
+       single 15% target would be missed if the capture window were the
+       peak
+     - medium
+     - Both windows of release 3.0 are split by unit and kind before the
+       levers are chosen, a bank whose capture slice is all zero is not
+       enabled, and the targets are set per window
+     - The windowed split of release 3.0 (specification, section 15.3) and
+       the SRAM rule (section 15.5), with the zero-slice case of
+       ``test=edges``
+   * - P4
+     - The targets compared each release's larger window, while the goal
+       compared release 3.1's peak window with release 3.0's figure on the
+       same window, so one could pass and the other fail. The drop per mW
+       differs by workload (0.0117% capture, 0.0088% March), and only one
+       window was judged for drop
+     - medium
+     - The peak is defined once, as the larger of the two windows. Both
+       windows and idle of every release are judged for power and drop
+       against 1.6%, each configuration holds its peak window, and the goal
+       is release 3.1's peak against 90% of release 3.0's
+     - ``make power-workloads`` on every release, which fails unless the
+       configuration's window is the peak, and the ``power_mw`` goal
+       (142.70 mW) of release 3.1's sign-off configuration
+   * - P5
+     - With the capture gate's enable tied high, ``wr_mask_q`` and
+       ``wr_addr_q`` load the port in every cycle, as in release 3.0. The
+       SRAM writes are still qualified by ``wr_valid_q``, so every port
+       matches cycle by cycle and no test can catch the mutant
+     - low
+     - None in the testbench, which reaches the design only through its
+       ports. The sign-off command sets aside a mutant that its proof shows
+       to change no output, and a survivor that the proof does not decide
+       stays listed with its reason (specification, section 15.8)
+     - Sign-off's mutant check on the patched RTL, with mutant 110 (the
+       capture gate held open) set aside by the proof
+
+The Q rows come from a reading of section 15 against the first placement
+and clock tree of release 3.1 by a reviewer who had no part in the section,
+the RTL patch or the layout. The reader applied the patches, queried the
+placed database and priced the SRAM accesses of the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Q1
+     - Bank writes now follow the fail data. In the workload run the banks
+       take 108 to 168 writes of 512, and priced as the power check prices
+       them they draw 31.1 mW, against 67.5 mW with every bank written. A
+       region with a fail in every bank slice brings the 67.5 mW back, so
+       the workload's window understates a dense region by about 36 mW and
+       the drop check sees only the lower figure
+     - medium
+     - A dense capture window is judged as well. The testbench's dense run
+       captures every location once with a fail in every bank slice, then
+       classifies, and marks its window like the workload run. Both
+       capture windows are judged for power and drop on every release, and
+       the peak is the largest of them and the March window. Section 15.5
+       gives 108 to 168 writes
+     - ``make power-workloads`` on every release (dense window)
+   * - Q2
+     - The power check prices an SRAM's clock-pin energy from the duty
+       cycles of its enables as if they were independent. Counted exactly,
+       the accesses of release 3.0's capture window give about 9.9 mW a
+       bank against the 7.9 mW reported, about 111 mW for the window, and
+       overstate the SRAM rule's saving (36.3 mW against 31.4 mW)
+     - medium
+     - The window figures rest on the macros' Liberty and the power check's
+       pricing of their enables, and sections 15.3, 15.7 and 15.10 mark
+       them as estimates. The targets compare releases priced the same way
+     - Sections 15.3 and 15.10
+   * - Q3
+     - The SRAM clock branch's stage search reaches at best 0.987 ns of
+       lead for group 0 and 0.956 ns for group 3, below the window of 1.08
+       to 1.35 ns, and the pins' spread (0.40 ns) is wider than the window
+     - low
+     - See section 15.6 for the leads that the flow reaches
+     - Release 3.1's clock report and sign-off hold
+   * - Q4
+     - Two mutants of the new logic would pass every run: the OR of the
+       verdict tags dropped from the verdict gate's enable (the other two
+       terms already cover every edge from ``T+2`` to ``T+519``), and a
+       bank's slice OR stuck at 1, which only undoes the SRAM rule
+     - low
+     - Both change no port. Section 15.8 lists them with the gates held
+       open as mutants that the bench cannot catch, and the first would be
+       set aside by the command's proof
+     - Sign-off's mutant check on the patched RTL
+   * - Q5
+     - Every gate's test enable is ``test_mode``, high in every scan
+       pattern, so no pattern exercises a functional enable, and a stuck
+       verdict enable escapes scan test. Release 3.1 raises the gated
+       registers from 3,450 to 5,480
+     - low
+     - None in release 3.1. The test enable stays ``test_mode`` as in
+       release 1.0, and no ATPG is run, so the coverage that ``scan_en``
+       would give cannot be measured. It stays listed with the ATPG item
+     - Open
+   * - Q6
+     - Section 15.3 gave programs 7 to 9 of release 3.0 as not measured,
+       while the runs held 138.69, 138.81 and 147.14 mW
+     - low
+     - Entered
+     - Section 15.3

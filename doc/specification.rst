@@ -339,8 +339,9 @@ What each reset alone does is given in the interface document, section 4.
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``rfc_clock_gate``, with the
 test enable driven by ``test_mode``. They gate the repair table, the select
 and BIST program registers (by write enable), the lane pipeline (by
-classification busy) and the collars (by BIST busy). Every functional
-flip-flop is scanned. Unused spare flip-flops (section 10) are on no chain,
+classification busy) and the collars (by BIST busy). Release 3.1 adds
+fourteen gates, which section 15.4 lists. Every functional flip-flop is
+scanned. Unused spare flip-flops (section 10) are on no chain,
 because their inputs are tied, and a spare that a metal change puts to use
 is stitched into a chain by the same change (section 12.1). There are 16
 chains, 15 on ``clk_core`` and one on ``hclk``,
@@ -501,10 +502,11 @@ center, farthest from the taps.
 
 Each rail is fed at five taps on the block's top grid layer along the north
 and south edges, three on one edge and two on the other, interleaved with the
-other rail. Peak power is the larger of two bench workloads, March on all ten
-macros and full-rate capture followed by classification. The specification's
-limit of 2% static drop at 1.25 times peak power is checked as 1.6% at the
-peak workload's power (2% / 1.25).
+other rail. Peak power is the larger of two windowed bench workloads, the
+March program of the highest power on all ten macros and full-rate capture
+followed by the classification of that region (section 15.2). The
+specification's limit of 2% static drop at 1.25 times peak power is checked
+as 1.6% (2% / 1.25) on both windows and on idle, each at its own power.
 
 Decap is placed before detailed routing and filler after it, and metal and
 active fill are added to the GDS. The deck asks for 35 to 60% of every
@@ -841,7 +843,9 @@ Release 3.0 is a speed grade of release 2.0. It carries the function of
 release 1.1 on the compact outline of section 13 with ``clk_core`` at
 7.50 ns (133 MHz) at the slow corner (1.08 V, 125 C) in place of 8.70 ns.
 The sources are those of section 13.1, synthesized and laid out at the new
-period. Releases 1.0, 1.1 and 2.0 stay as they are.
+period. Releases 1.0, 1.1 and 2.0 stay as they are. Figures read from the
+databases of releases 1.0 and 2.0 that no run record holds are marked "no
+run record" below.
 
 14.1 Grade and what stays
 -------------------------
@@ -880,16 +884,16 @@ clocks is 60 ns (1.74 us at 8.70 ns). A region then takes
 14.2 SRAM read and input budgets
 --------------------------------
 
-The SRAM read sets the grade. In the routed release 1.0 (run 016) the clock
-pin of the log SRAM is reached at 0.89 ns at slow and its output changes at
-7.71 ns, which is 6.82 ns of clock-to-output with on-chip variation. The
-host data register that takes the read is clocked at 1.60 ns and has
-0.34 ns of setup. Logic and wire after the SRAM output therefore get
+The SRAM read sets the grade. In the routed release 1.0 (no run record) the
+clock pin of the log SRAM is reached at 0.89 ns at slow and its output
+changes at 7.71 ns, which is 6.82 ns of clock-to-output with on-chip
+variation. The host data register that takes the read is clocked at 1.60 ns
+and has 0.34 ns of setup. Logic and wire after the SRAM output therefore get
 ``7.50 + 1.60 - 0.26 - 0.34 - 7.71 = 0.79`` ns at 7.50 ns, of which the
-release 1.0 path uses 0.59 ns, and -0.04 ns at 6.67 ns (150 MHz). At
-150 MHz the log read cannot be met with that lead of the SRAM clock, and
-section 14.3 shows that no other lead meets both the reads and the
-enables, which is why the grade is 133 MHz.
+release 1.0 path uses 0.59 ns, and -0.04 ns at 6.67 ns (150 MHz). At 150 MHz
+the log read cannot be met with that lead of the SRAM clock, and section
+14.3 shows that no other lead meets both the reads and the enables, which is
+why the grade is 133 MHz.
 
 The checks of the SRAM Liberty files of the kit are listed below against
 ``A_CLK``, with their signs. Setup is given at slow and hold at fast, over
@@ -950,9 +954,10 @@ budgets at the lead's aim of 1.0 ns are listed below.
 The longest enable path of release 2.0 takes 4.76 ns. Its longest address
 path, from the capture valid register north of the center to bank 3, takes
 7.71 ns over about 2 mm of wire, and its longest mask path, from the bank
-write enable register to bank 3, 7.01 ns. Timed at 7.50 ns on the layout
-and sign-off parasitics of run 021, they miss by 0.89 ns and 0.13 ns. Both
-are wire with little logic, so they are closed by buffering in the layout
+write enable register to bank 3, 7.01 ns (no run record). Timed at 7.50 ns
+on the layout and sign-off parasitics of run 021, the paths from these two
+registers to the SRAMs miss by 0.887 ns and 0.136 ns at worst (run 022).
+Both are wire with little logic, so they are closed by buffering in the layout
 of the grade and not by a shorter lead.
 
 14.3 SRAM clock lead
@@ -961,15 +966,16 @@ of the grade and not by a shorter lead.
 The SRAM clock pins are clocked ahead of the register tree's mean arrival,
 so that the functional inputs meet hold at fast with few delay cells, and
 the reads gain the same time. The BIST inputs have the same hold checks on
-shorter paths, and a few hold buffers on them are expected (3 in run 026).
-The lead is counted at slow on the routed layout, from the
-register tree's mean arrival to each SRAM clock pin. Releases 1.0 and 2.0
-aim at 0.8 ns, and their routed leads lie between 0.96 and 1.03 ns (run
-016) and between 0.83 and 1.12 ns (run 021). Below, ``R`` and ``S`` are the
-clock arrivals of a register and of an SRAM, ``t_cq + d`` is an input path
-from the register's clock pin to the SRAM pin, and ``d + su`` is the wire,
-logic and register setup of a read after the SRAM output. The three checks
-that bound the lead are listed below.
+shorter paths, and a few hold buffers on them are expected (3 in the
+layout of run 026, no run record). The lead is counted at slow on the
+routed layout, from the register tree's mean arrival to each SRAM clock
+pin. Releases 1.0 and 2.0 aim at 0.8 ns, and their routed leads lie
+between 0.96 and 1.03 ns (no run record) and between 0.83 and 1.12 ns (run
+028, beside release 3.0). Below, ``R`` and ``S`` are the clock arrivals of
+a register and of an SRAM, ``t_cq + d`` is an input path from the
+register's clock pin to the SRAM pin, and ``d + su`` is the wire, logic and
+register setup of a read after the SRAM output. The three checks that bound
+the lead are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -998,23 +1004,27 @@ d)``. The shortest input paths of release 2.0 at fast are a clock-to-Q of
 0.12 to 0.14 ns (``sg13g2_sdfrbpq_1``) and one gate, 0.19 to 0.20 ns in
 all, for example from ``u_verdict.rec_count_q[8]`` to ``A_DIN[42]`` of the
 log SRAM and from ``u_capture.wr_mask_q[262]`` to ``A_BM[6]`` of bank 4
-(run 021). The register tree is reached at 0.83 ns at fast and the SRAM
-clock pins at 0.39 to 0.60 ns, so the variation term is 0.06 to 0.07 ns.
+(no run record). The register tree is reached at 0.83 ns at fast and the
+SRAM clock pins at 0.39 to 0.60 ns (no run record), so the variation term
+is 0.06 to 0.07 ns.
 Data and mask, with up to 0.39 ns of hold at those slews, then need
 ``0.39 + 0.05 + 0.07 - 0.19 = 0.32`` ns of lead at fast, the addresses
 0.28 ns and the enables 0.13 ns.
 
 The lead shrinks more than the tree from slow to fast. On release 2.0 the
-register tree's mean arrival falls from 2.035 ns at slow to 0.834 ns at
-fast (0.41 of it). An SRAM clock pin keeps 0.42 to 0.44 of its slow arrival
-on branches of three or four buffer stages, and 0.49 to 0.54 on branches
-of one or two stages, whose delay is mostly wire (run 021). A lead ``L`` at
-slow is then ``0.43 L - 0.04`` ns at fast on the first kind, and 0.32 ns at
-fast needs 0.84 ns at slow. A branch of one stage needs 1.08 ns. Banks 0 to
-3, 5 and 7 of release 2.0 sit on branches of one or two stages with 0.24 to
-0.27 ns of lead at fast, and 603 of the 969 hold buffers of that layout lie
-on paths into them, against 8 for the other four SRAMs. The lower bound is
-therefore 0.85 ns on branches of at least three stages.
+register tree's mean arrival falls from 2.035 ns at slow to 0.834 ns at fast
+(0.41 of it). An SRAM clock pin keeps 0.42 to 0.44 of its slow arrival on
+branches of three or four buffer stages, and 0.49 to 0.54 on branches of one
+or two stages, whose delay is mostly wire. No run record holds these
+figures, and run 026 re-timed the register tree's means on the same
+parasitics at 1.981 ns at slow and 0.773 ns at fast (0.39 of it). A lead
+``L`` at slow is then ``0.43 L - 0.04`` ns at fast on the first kind, and
+0.32 ns at fast needs 0.84 ns at slow. A branch of one stage needs 1.08 ns.
+Banks 0 to 3, 5 and 7 of release 2.0 sit on branches of one or two stages
+with 0.24 to 0.27 ns of lead at fast, and 603 of the 969 hold buffers of
+that layout lie on paths into them, against 8 for the other four SRAMs (the
+total in run 028, the rest with no run record). The lower bound is therefore
+0.85 ns on branches of at least three stages.
 
 A read meets setup when ``1.05 S + 6.82 + d + su <= 7.50 + 0.95 R -
 0.26``, with the SRAM's clock-to-output of 6.82 ns including its variation.
@@ -1023,36 +1033,37 @@ a read gets ``L + 0.27`` ns for wire, logic and register setup. The log
 read of release 1.0 (0.59 ns and 0.34 ns of setup) needs a lead of 0.66 ns,
 the log read of release 2.0 (0.80 ns and 0.34 ns) 0.88 ns, and the worst
 read of release 2.0, from bank 6 to its ``rd_q`` through two
-``sg13g2_buf_1`` (0.87 ns and 0.45 ns), 1.05 ns (run 021).
+``sg13g2_buf_1`` (0.87 ns and 0.45 ns), 1.05 ns (no run record).
 
 An enable meets setup when ``1.05 R + t_cq + d + su <= 7.50 + 0.95 S -
 0.26``. With 0.16 ns of variation the lead may be at most ``7.50 - 0.26 -
 0.16 - su - (t_cq + d)``. The longest enable path of release 2.0 runs from
-``u_sequencer.bank_wen_q[1]`` to ``A_WEN`` of bank 1 in 4.76 ns (run 021).
+``u_sequencer.bank_wen_q[1]`` to ``A_WEN`` of bank 1 in 4.76 ns (no run
+record).
 At the Liberty's largest enable setup of 0.97 ns the lead may be at most
 ``7.50 - 0.26 - 0.16 - 0.97 - 4.76 = 1.35`` ns, and 1.69 ns at the 0.63 ns
 of setup at the slews of that path.
 
 The lower edge is the larger of the hold and read bounds for the branch
 kind. On branches of one or two stages the hold bound is about 1.0 to
-1.08 ns, and the worst read of release 2.0 needs 1.05 ns, so the routed
-lead at every SRAM clock pin should lie within 1.08 to 1.35 ns. The branch
-script aims at 1.0 ns on the tree's estimate. In run 026 routing added 0.1
-to 0.2 ns, and the routed leads were 1.157 to 1.302 ns. In run 028 the
-register tree arrives 0.1 ns earlier, the branch reaches at most 0.94 to
-1.06 ns on five of its six groups, and the routed leads are 0.899 to
-1.267 ns. Banks 0 to 3, 5 and 7 then lie below the window, and their inputs'
-hold at fast is met by hold buffers (427 in all). At the aim a read has
-1.27 ns for wire, logic and setup,
-hold at fast keeps 0.07 ns on the shortest paths, and the enable bound lies
-0.35 ns above, about two stages of a branch. At the window's upper edge of
-1.35 ns every input budget of section 14.2 falls by 0.35 ns, to 4.76 ns for
-the enables, which the grade meets with 1.58 ns to spare. Only the SRAM inputs gain from a
-shorter lead, and they are not the tight side, since an address has at
-least 6.15 ns and an enable 5.11 ns from its register's clock pin, against
-1.27 ns for a read after a 6.82 ns access. At 6.67 ns (150 MHz) the log
-read of release 1.0 alone would need a lead of 1.49 ns, while the enable
-bound falls to 0.52 ns, so no lead meets both.
+1.08 ns, and the worst read of release 2.0 needs 1.05 ns, so the routed lead
+at every SRAM clock pin should lie within 1.08 to 1.35 ns. The branch script
+aims at 1.0 ns on the tree's estimate. In the layout of run 026 routing
+added 0.1 to 0.2 ns, and the routed leads were 1.157 to 1.302 ns (no run
+record). In run 028 the register tree arrives 0.1 ns earlier, the branch
+reaches at most 0.94 to 1.06 ns on five of its six groups (runs 027 and 028
+hold four of them), and the routed leads are 0.899 to 1.267 ns. Banks 0 to
+3, 5 and 7 then lie below the window, and their inputs' hold at fast is met
+by hold buffers (427 in all). At the aim a read has 1.27 ns for wire, logic
+and setup, hold at fast keeps 0.07 ns on the shortest paths, and the enable
+bound lies 0.35 ns above, about two stages of a branch. At the window's
+upper edge of 1.35 ns every input budget of section 14.2 falls by 0.35 ns,
+to 4.76 ns for the enables, which the grade meets with 1.58 ns to spare.
+Only the SRAM inputs gain from a shorter lead, and they are not the tight
+side, since an address has at least 6.15 ns and an enable 5.11 ns from its
+register's clock pin, against 1.27 ns for a read after a 6.82 ns access. At
+6.67 ns (150 MHz) the log read of release 1.0 alone would need a lead of
+1.49 ns, while the enable bound falls to 0.52 ns, so no lead meets both.
 
 14.4 Port budgets
 -----------------
@@ -1060,8 +1071,8 @@ bound falls to 0.52 ns, so no lead meets both.
 The port budgets stay in ns, because the delays of the tester's compare
 pipeline and result sequencer do not change with the grade. What each
 budget leaves inside the block at 7.50 ns is listed below, with the slack
-of the release 2.0 layout timed at 7.50 ns on the sign-off parasitics of
-run 021.
+of the release 2.0 layout of run 021 as run 026 re-timed it at 7.50 ns on
+the sign-off corner's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -1070,51 +1081,53 @@ run 021.
      - Delay (ns)
      - Left of the period (ns)
      - Left after uncertainty (ns)
-     - Slack of release 2.0 at 7.50 ns (ns)
+     - Slack of release 2.0 at 7.50 ns, run 026 (ns)
    * - Capture inputs (``cap_valid``, ``cap_addr``, ``cap_fail``)
      - 3.5
      - 4.0
      - 3.74
-     - +1.448
+     - +1.536
    * - ``vd_start``
      - 4.35
      - 3.15
      - 2.89
-     - +0.317
+     - +0.280
    * - ``cap_ready``
      - 4.35
      - 3.15
      - 2.89
-     - +0.471
+     - +0.391
    * - Verdict outputs
      - 4.35
      - 3.15
      - 2.89
-     - +1.255
+     - +1.216
    * - AHB-Lite inputs and outputs (``hclk``)
      - 9.0
      - 11.0
      - 10.4
-     - +9.525
+     - +9.525 (no run record)
 
 Port delays count from the register tree's mean arrival, and on-chip
 variation on the tree takes about 0.2 ns more from each ``clk_core`` port
 path at the insertion delay of release 2.0. On the ``vd_start`` path the
 reference register is late by 0.10 ns and the capturing register early by
-0.10 ns (run 021). ``vd_start`` is sampled in its cycle (edge ``T`` of
+0.10 ns (no run record). ``vd_start`` is sampled in its cycle (edge ``T`` of
 section 5.1), so no register can be added on it. On release 2.0 it passes a
 buffer and eight gates to the sequencer.
 
 14.5 Clock tree
 ---------------
 
-In release 2.0 (run 021) the register tree reaches the 5,786 registers at
-1.885 ns on average at slow (1.825 to 2.005 ns) on the flow's parasitics,
-and at 2.035 ns on the sign-off parasitics. A register sits behind seven
-to nine buffers, nine for 2,430 of them, and 3,450 registers sit behind a
-clock gate as well. The fourth level of the trunk holds three
-``sg13g2_buf_2`` among its eight buffers, and 2,167 registers have a size-2
-buffer on their path.
+In release 2.0 the register tree reaches the 5,786 registers at 1.885 ns on
+average at slow (1.825 to 2.005 ns) on the flow's parasitics, and at
+2.035 ns on the sign-off parasitics (1.981 ns re-timed in run 026). A
+register sits behind seven to nine buffers, nine for 2,430 of them, and
+3,450 registers sit behind a clock gate as well. The fourth level of the
+trunk holds three ``sg13g2_buf_2`` among its eight buffers, and 2,167
+registers have a size-2 buffer on their path. Of the figures of release 2.0
+in this paragraph, run records hold only the mean of 1.885 ns (run 028,
+beside release 3.0) and the re-timed 1.981 ns.
 
 On-chip variation (5% late on the launch and 5% early on the capture)
 applies to the part of the tree that two registers do not share, so a long
@@ -1124,18 +1137,18 @@ root, 2.7% of the 7.50 ns period, and about 0.15 ns between a register and
 an SRAM. The grade builds the register tree from buffers of size 4 and up
 (``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``), which takes the
 size-2 buffers out of the trunk. It does not cut the insertion delay. In
-run 026 a register sits behind 10 to 14 buffers, and the mean arrival at
-slow on the sign-off corner's parasitics is 1.978 ns, against 1.981 ns for
-release 2.0 re-timed the same way.
+the layout of run 026 a register sits behind 10 to 14 buffers, and the mean
+arrival at slow on the sign-off corner's parasitics is 1.978 ns (no run
+record), against 1.981 ns for release 2.0 re-timed the same way (run 026).
 
 14.6 Power
 ----------
 
 Dynamic power scales with the clock, and of the 91.9 mW of March in release
-2.0 only 0.05 mW is leakage (run 021). The peak workloads at 7.50 ns were
-first estimated from run 020 by the ratio ``8.70 / 7.50``, and then
-simulated and judged at 7.50 ns on the grade's routed layout (run 028),
-against the specification's drop limit of 1.6%. The figures rest on the
+2.0 (run 021) only 0.05 mW is leakage (no run record). The peak workloads
+at 7.50 ns were first estimated from run 020 by the ratio ``8.70 / 7.50``,
+and then simulated and judged at 7.50 ns on the grade's routed layout (run
+028), against the specification's drop limit of 1.6%. The figures rest on the
 typical corner, as sign-off's power check does.
 
 .. list-table::
@@ -1206,13 +1219,15 @@ count from one stage up and takes the best for each group.
 ---------------------
 
 The figures of the routed grade come from its recording run (run 028) and
-are listed below against release 2.0 (run 021).
+are listed below against release 2.0. The figures of release 2.0 come from
+its recording and release runs (runs 020 and 021), except those marked as
+held only by the comparison in run 028.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 2.0 (run 021)
+     - Release 2.0 (runs 020 and 021)
      - Release 3.0 (run 028)
    * - ``clk_core`` period
      - 8.70 ns
@@ -1227,16 +1242,16 @@ are listed below against release 2.0 (run 021).
      - 701,478 um2
      - 696,679 um2
    * - Hold buffers in the final netlist
-     - 969
+     - 969 (run 028)
      - 427
    * - Routed wire
-     - not recorded
+     - 5,245,260 um
      - 5,261,220 um
    * - Register tree mean arrival at slow, flow's extraction
-     - 1.885 ns
+     - 1.885 ns (run 028)
      - 1.834 ns
    * - Routed SRAM clock lead at slow
-     - 0.834 to 1.116 ns
+     - 0.834 to 1.116 ns (run 028)
      - 0.899 to 1.267 ns
    * - Peak power (March), static drop
      - 91.9 mW, 0.803%
@@ -1248,3 +1263,584 @@ are listed below against release 2.0 (run 021).
 The grade's flow repairs at the sign-off corner's parasitics and to a
 margin, so its setup figure lies within 0.06 ns of sign-off's, against
 0.52 ns in release 2.0.
+
+15 Power recovery at 133 MHz (release 3.1)
+==========================================
+
+Release 3.1 is release 3.0 with its power recovered. One capture ASIC
+serves each test site, and the sites of a tester card share its supply and
+cooling, so the power of a site is a cost like its area. Release 3.1 gates
+the clock of every register group that holds its value for most cycles of a
+workload, and leaves a bank's SRAM disabled for a capture word that would
+write nothing into it. Both changes are made in the RTL as a patch applied
+after ECO 1's, and the block is laid out afresh at 7.50 ns on the compact
+outline.
+
+15.1 Release and what stays
+---------------------------
+
+Release 3.1 carries the function of release 1.1 with ``LANES = 4``. Every
+port behaves as in release 1.1, cycle by cycle. A verdict leaves 5 cycles
+after its read request, a region takes 519 cycles, ``vd_start`` is sampled
+in its cycle, and the ready, busy and reset rules of sections 5 and 7 are
+unchanged. ``clk_core`` runs at 7.50 ns with the modes, uncertainties and
+port budgets of sections 14.1 and 14.4. The compact outline of section 13
+(die 2,185 by 1,457 um) and its ten taps, the 16 scan chains, the spare
+cells, fill and every other limit of release 3.0 stay. Releases 1.0, 1.1,
+2.0 and 3.0 keep their layouts byte for byte, and every ``make signoff``
+compares them with the release digests.
+
+The sources are those of release 3.0 with two more patches after ECO 1's.
+The RTL patch adds the clock gates of section 15.4 and the SRAM rule of
+section 15.5. The testbench patch adds the window figures and two runs
+(section 15.8) and removes nothing.
+
+15.2 Peak power windows
+-----------------------
+
+Releases 1.0 to 3.0 took the power of each workload as its average over
+the whole bench run. That run also holds the host's set-up and read-out at
+50 MHz, and the March run holds the host's reprogramming between programs,
+so the average lies far below the draw at full rate (section 15.3). The
+power of every release is therefore taken over windows of full-rate work:
+
+* The capture window of ``+test=workload`` runs from the ``clk_core`` edge
+  that takes the first of the 512 capture words to one period after the
+  edge that samples the last verdict of that region. With four lanes it
+  spans 1,031 periods.
+* A March window of ``+test=march`` covers one program that runs
+  operations, from the March controller's start to its end, so the host's
+  reprogramming between programs lies outside it. The program of the
+  highest power is the March window of the release.
+* The idle window of ``+test=idle`` follows a set-up by register writes
+  alone, with the configuration of the workload run, after which 4,000
+  ``clk_core`` cycles pass with no capture word, start or AHB transfer. It
+  runs from cycle 100 to cycle 3,999, after the crossing of the last write
+  has settled.
+
+The peak is defined once, as the larger of the capture window and the March
+window. The windows are listed below at both periods, with the capture words
+or March operations that each holds. Program 10 of the March run has no
+elements and is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Words or operations
+     - 8.70 ns, releases 1.0, 1.1 and 2.0 (ns)
+     - 7.50 ns, releases 3.0 and 3.1 (ns)
+   * - Capture
+     - 512
+     - 6,938.250 to 15,907.950
+     - 6,033.750 to 13,766.250
+   * - March program 1
+     - 1,536
+     - 17,239.050 to 30,654.450
+     - 15,176.250 to 26,741.250
+   * - March program 2
+     - 6,144
+     - 57,920.250 to 111,425.250
+     - 50,253.750 to 96,378.750
+   * - March program 3
+     - 3,072
+     - 122,143.650 to 148,922.250
+     - 105,933.750 to 129,018.750
+   * - March program 4
+     - 2,048
+     - 159,579.750 to 177,449.550
+     - 138,356.250 to 153,761.250
+   * - March program 5
+     - 11,776
+     - 189,481.650 to 291,985.050
+     - 164,013.750 to 252,378.750
+   * - March program 6
+     - 11,776
+     - 303,964.950 to 406,468.350
+     - 262,593.750 to 350,958.750
+   * - March program 7
+     - 11,776
+     - 418,439.550 to 520,942.950
+     - 361,173.750 to 449,538.750
+   * - March program 8
+     - 11,776
+     - 532,940.250 to 635,443.650
+     - 459,753.750 to 548,118.750
+   * - March program 9
+     - 11,776
+     - 647,440.950 to 749,944.350
+     - 558,333.750 to 646,698.750
+   * - Idle
+     - cycles 100 to 3,999
+     - 7,799.550 to 41,720.850
+     - 6,776.250 to 36,018.750
+
+``make power-workloads`` judges the windows of every release on its routed
+layout. A probe bound into the testbench prints the times of the capture
+and March windows from a run on the RTL, at the configuration's period and
+the bench's seed. The netlist's run repeats these times exactly, because it
+gives the same stimulus at the same seed and period. Sign-off's power check
+then runs once for each window, with the window's times as its ``from_ns``
+and ``to_ns``, and for idle with the ``FIGURE`` lines ``idle_from_ns`` and
+``idle_to_ns`` that the run prints. Every March program is judged for
+power, and the capture window, the March window and idle for power and for
+static drop against 1.6%. The run fails unless every check passes and the
+power window of the release's sign-off configuration is its peak window.
+``+test=idle`` writes registers and reads none, so the testbench of release
+3.1 gives the idle window of the earlier releases as well.
+
+15.3 Power of release 3.0 by window
+-----------------------------------
+
+Release 3.0 was measured on its routed layout by sign-off's power check on
+each window, at the typical corner and with the activity of the netlist's
+run without cell delays, so glitch power is not counted. Its run record is
+pending, and programs 7 to 9 and idle are not yet measured. These figures
+are the baseline of the targets of section 15.7. The power of each window
+is listed below, with a place for release 3.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Release 3.0 (mW)
+     - Release 3.1 (mW)
+   * - Capture
+     - 94.48
+     - pending
+   * - March program 1
+     - 112.93
+     - pending
+   * - March program 2 (March C-, row stripes)
+     - 158.56
+     - pending
+   * - March program 3
+     - 145.26
+     - pending
+   * - March program 4
+     - 113.58
+     - pending
+   * - March program 5
+     - 147.07
+     - pending
+   * - March program 6
+     - 138.73
+     - pending
+   * - March programs 7, 8 and 9
+     - pending
+     - pending
+   * - Idle
+     - pending
+     - pending
+
+Program 2 is the March window and the peak of release 3.0. It draws
+158.56 mW, against 108.1 mW for the whole March run, and the capture window
+draws 94.48 mW, against 25.6 mW for the whole workload run (run 029). The
+capture window is not the peak.
+
+The power of each judged window splits by kind as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - SRAM macros (mW)
+     - Registers (mW)
+     - Clock network (mW)
+     - Combinational (mW)
+   * - Capture, release 3.0
+     - 67.98
+     - 15.82
+     - 9.01
+     - 1.67
+   * - Capture, release 3.1
+     - pending
+     - pending
+     - pending
+     - pending
+   * - March window, release 3.0 (program 2)
+     - 84.57
+     - 41.45
+     - 13.49
+     - 19.05
+   * - March window, release 3.1
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Idle, release 3.0
+     - pending
+     - pending
+     - pending
+     - pending
+   * - Idle, release 3.1
+     - pending
+     - pending
+     - pending
+     - pending
+
+Registers and macros keep their unit's name in the flat netlist, while
+logic and buffers do not, so only registers and macros can be split by
+unit. The register groups on which the levers act draw the power listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - March window, 3.0 (mW)
+     - March window, 3.1 (mW)
+     - Capture, 3.0 (mW)
+     - Capture, 3.1 (mW)
+   * - Read registers of the banks (``g_bank[*].u_read``)
+     - 15.31
+     - pending
+     - 6.72
+     - pending
+   * - Collars (``g_bank[*].u_collar``)
+     - 15.54
+     - pending
+     - 0.07
+     - pending
+   * - Capture registers (``u_capture``)
+     - 3.28
+     - pending
+     - 3.32
+     - pending
+
+In program 2 the read registers, which only classification uses, draw about
+as much as the collars that run the test. The capture registers draw the
+same in both windows, because they load the capture port in every cycle,
+valid or not.
+
+15.4 Clock gates
+----------------
+
+Every clock gate is an ``sg13g2_slgcp_1`` behind ``rfc_clock_gate``, with
+its test enable on ``test_mode``, so scan shift and the 16 chains do not
+change. Every enable also holds its gate open while the core reset is
+asserted (``in_reset``), as in release 1.0. Release 3.1 has 19 gates, the
+five of release 1.0 and fourteen new ones. They are listed below with the
+registers behind each, the enable without its reset term and the edges that
+the enable must cover. The register counts are those of the synthesized
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 24 28
+
+   * - Gate
+     - Registers
+     - Enable
+     - Covers
+   * - ``u_gate_repair``
+     - Repair table, 832
+     - ``table_we``
+     - Every repair table write
+   * - ``u_gate_select``
+     - Selects, 272
+     - ``select_write``
+     - Every select write
+   * - ``u_gate_program``
+     - BIST program, 94
+     - ``program_write``
+     - Every program write
+   * - ``u_gate_lane``
+     - Lanes, 556
+     - ``lane_enable_q``
+     - Classification busy
+   * - ``u_gate_collar``
+     - Collars, 1,696
+     - ``bist_active_q``
+     - BIST busy
+   * - ``u_capture.u_gate_word``
+     - ``wr_mask_q`` and ``wr_addr_q``, 553
+     - ``cap_valid & cap_ready``
+     - The edge that accepts a word
+   * - ``g_bank[b].u_read.u_gate_read``, nine
+     - ``rd_q``, ``row_q``, ``dq_q`` and ``clr_q``, 133 each (67 in bank 8)
+     - ``dout_valid_q | rd_valid_q``
+     - E1 and E2 of every read, the last read's E2 included
+   * - ``u_sequencer.u_gate_access``
+     - ``bank_men_q``, ``bank_wen_q``, ``bank_ren_q``, ``bank_addr_q``,
+       ``read_valid_q``, ``read_addr_q`` and ``read_last_q``, 119
+     - Owner is CLEAR or CLASSIFY
+     - Every edge of a clear or a classification, the edge that ends its
+       last access included
+   * - ``u_verdict.u_gate_verdict``
+     - Tag pipeline, ``vd_*`` port registers and ``rec_*``, 104
+     - ``rd_valid | (|valid_q) | vd_valid``
+     - A tag entering and in flight, and the edge after the last verdict,
+       at which ``vd_valid``, ``vd_last`` and ``rec_valid_q`` fall
+   * - ``u_log.u_gate_log``
+     - ``write_addr_q``, ``count_q``, ``read_index_q``, ``read_upper_q``
+       and ``host_data_q``, 61
+     - ``restart_q | zero_q | write | host_read | read_capture_q``
+     - A restart, a count set to 0, every record write, every host read and
+       its data capture
+   * - ``u_regs.u_gate_access``
+     - ``decode_q``, ``table_index_q``, ``read_data_q`` and ``error_q``, 62
+     - ``access_start | execute_q | (state_q != ACCESS_IDLE)``
+     - The take of an access, its access edge and the log read states
+
+Each bank carries its read valid in two ungated flip-flops. ``dout_valid_q``
+loads the bank's read enable at E0, the edge at which the macro samples it,
+and ``rd_valid_q`` follows at E1, so the gate opens for the edges that load
+``rd_q`` (E1) and ``clr_q`` (E2).
+
+Registers that change in the same cycle as a port event stay on the ungated
+clock (review row P1). These hold busy, ``cap_ready``, ``vd_ready``, the
+start, and the log's overrun and restart. In the sequencer ``owner_q``,
+``valid_q``, ``ready_q``, ``lane_enable_q`` and ``step_q`` stay ungated, so
+``vd_start`` is sampled at ``T``. In the log ``restart_q``, ``skip_q``,
+``zero_q``, ``held_q``, ``overrun_q``, ``logging_q``, ``read_q`` and
+``read_capture_q`` stay ungated, and in capture ``wr_valid_q``, which alone
+qualifies the write in the cycle after the accept. No enable depends on
+``vd_start``.
+
+The enable of ``u_capture.u_gate_word`` comes from the input port
+``cap_valid``. Its path ends at the gate's enable pin, whose clock arrives
+ahead of the registers' clock by the delay of the gate and of the tree
+behind it. The capture input budget of section 14.4 (3.5 ns of input
+delay, 4.0 ns left at 7.50 ns) must therefore be met at the gate's enable
+pin as well as at the registers, and sign-off's port-budget slack on
+``cap_valid`` verifies it.
+
+Synthesis of release 3.1 gives 5,767 registers, the 5,749 of release 3.0
+and the 18 read-valid flip-flops. Of these, 5,480 sit behind a gate,
+against 3,450 in release 3.0, and 287 are ungated, 97 of them on ``hclk``.
+
+15.5 SRAM access rules
+----------------------
+
+Capture accumulates (section 2.2), so a bank whose slice of the capture
+word is all zero gains nothing from the write. Such a bank is not enabled.
+For a capture write its memory and write enables come from ``wr_valid_q``
+and the OR of its slice of ``wr_mask_q``. The address multiplexer still
+selects the capture address on ``wr_valid_q`` alone, so the address paths
+of release 3.0 do not change. In the workload run the capture writes fall
+from 512 per bank to 108 to 143 (run record pending).
+
+No read enable is raised in a write cycle, and no read is issued whose data
+nothing uses. Both rules already held in release 3.0, where a probe saw no
+such cycle in its 12 bench runs, and they are unchanged.
+
+15.6 Clock tree for the gated design
+------------------------------------
+
+The clock tree is built again for the gated design and judged by its own
+figures: the power of the clock network in each window (sign-off's
+``clock_power_mw``, section 15.3), its insertion delay and its levels, and
+not by buffer sizes alone. Each gate is placed beside the registers that it
+drives, at their centroid, so that the ungated trunk ends at the gate and
+the gated branch stays short. The SRAM clock lead aims inside the window of
+section 14.3 (1.08 to 1.35 ns, routed, at slow) at every SRAM clock pin,
+because every pin below the window costs hold buffers on its inputs. The
+figures of the tree are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (run 028)
+     - Release 3.1
+   * - Register tree mean arrival at slow, flow's extraction
+     - 1.834 ns
+     - pending
+   * - Buffer levels from ``clk_core`` to a register
+     - not recorded
+     - pending
+   * - Largest distance of a gate from the centroid of its registers
+     - not recorded
+     - pending
+   * - Routed SRAM clock lead at slow
+     - 0.899 to 1.267 ns
+     - pending
+   * - SRAM clock pins inside 1.08 to 1.35 ns
+     - 4 of 10
+     - pending
+
+15.7 Targets
+------------
+
+Release 3.1 is compared with release 3.0 on the same windows, testbench and
+corner at 7.50 ns, and the figures of release 3.0 are those of section 15.3.
+The targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Peak, sign-off goal ``power_mw``
+     - At least 10% lower, at most 142.70 mW (90% of 158.56 mW)
+   * - March window
+     - At least 15% lower, at most 134.78 mW (85% of 158.56 mW, program 2)
+   * - Idle
+     - At least 50% lower
+   * - Capture window
+     - Lower than 94.48 mW
+   * - Setup and hold at sign-off
+     - Met in every mode at 7.50 ns
+   * - Flow's setup against sign-off's
+     - Within about 0.1 ns
+
+Every other limit is that of release 3.0: the outline and die area
+(3,183,545 um2), the port budgets, the static drop of 1.6% in each judged
+window, spares, fill, the 16 chains and the limits of section 11. The saving
+of each lever in each window and the energy of one region are recorded for
+both releases. A target that three different, well-founded attempts miss
+stays in ``signoff/pending`` with its best figure and cause, and the release
+goes on.
+
+15.8 Verification
+-----------------
+
+The locked testbench, with ECO 1's patch, runs unchanged with
+``+period_ns=7.50`` on the RTL and the netlists of release 3.1, and each
+netlist is proven equal to its own RTL. The testbench patch of release 3.1
+adds the following:
+
+* ``FIGURE capture_from_ns`` and ``FIGURE capture_to_ns`` in
+  ``+test=workload``, which give its window, and the run fails unless the
+  last verdict is sampled where the monitor ends the region;
+* ``+test=idle``, which sets the block up by register writes and checks for
+  4,000 cycles that ``cap_ready``, ``vd_ready`` and ``ahb_hreadyout`` stay
+  high and ``vd_valid`` low, and prints ``FIGURE idle_from_ns`` and
+  ``FIGURE idle_to_ns``;
+* ``+test=edges``, with port cases for the cycles around the first and last
+  work of each gated group: ``vd_valid`` and ``vd_last`` low for 60 cycles
+  after the last verdict of a port start and of a host start, ``vd_start``
+  at ``T+520`` and START while the log is held and a restart after the
+  release, capture words with all-zero bank slices over earlier fails at the
+  same locations, a capture word and ``vd_start`` in the first cycle of
+  ``vd_ready``, and each reset alone in mid-traffic followed by an access in
+  the first cycle after it.
+
+The sign-off command takes at most twelve runs, so ``+test=idle`` runs
+after ``+test=collisions`` and ``+test=edges`` after ``+test=resets``, each
+through ``+then=`` from a reset of both domains. The power check runs
+``+test=idle`` alone.
+
+Mutants are drawn on the patched RTL, and 29 of the 30 mutants and 17 of
+the 20 control mutants are caught. A mutant that holds a gate open
+changes no output, and the sign-off command sets it aside when its proof
+shows that. The survivors and the mutants set aside are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 26
+     - ``read_addr_q`` never reset, on the sequencer's gated clock
+     - Survives. It is equivalent, because ``read_addr_q`` is used only
+       where ``read_valid_q`` qualifies it, but the proof did not finish
+   * - 103
+     - ``wr_valid_q`` never reset
+     - Survives, as in release 3.0
+   * - 90
+     - In the clock-domain bridge
+     - Survives, as in release 3.0
+   * - 108
+     - In the AHB slave
+     - Survives, as in release 3.0
+   * - 16
+     - In the capture gate's reset term
+     - Set aside by the proof
+   * - 110
+     - The capture gate held open
+     - Set aside by the proof (review row P5)
+
+Coverage reaches 99.57% of lines and 99.14% of branches. The run record of
+these figures is pending.
+
+15.9 Settings by variant
+------------------------
+
+Release 3.1 is flow variant ``lowpower``. The settings that may differ from
+those of release 3.0 are listed below, and every other setting is that of
+section 14.7. Its sign-off configuration, ``barbel_rfc-lowpower``, holds
+goals on the ``clk_core`` period (at most 7.50 ns), the die area
+(3,183,545 um2) and ``power_mw`` on its peak window (at most 142.70 mW).
+Settings not yet chosen read pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 3.0
+     - Release 3.1
+   * - Sources
+     - Section 13.1, synthesized at 7.50 ns
+     - Release 3.0's, with the power recovery patches after ECO 1's
+   * - Power window of the sign-off configuration
+     - March program 2, 50,253.750 to 96,378.750 ns
+     - The peak window, pending (program 2 until measured)
+   * - Clock gate placement
+     - By global placement
+     - Beside the registers of each gate, pending
+   * - Register clock tree buffers
+     - ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``
+     - pending
+   * - SRAM clock lead aim, branch repeater
+     - 1.0 ns, ``sg13g2_buf_16``
+     - pending
+   * - Power recovery after timing closes
+     - off
+     - pending
+
+15.10 Measured figures
+----------------------
+
+The figures of release 3.1 come from its recording sign-off run, which is
+pending, and are listed below against release 3.0. The power of every
+window stands in section 15.3 and the clock tree in section 15.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 3.1
+   * - ``clk_core`` period
+     - 7.50 ns
+     - 7.50 ns
+   * - Setup, hold at sign-off
+     - +0.607, +0.080 ns (run 028)
+     - pending
+   * - Flow's setup against sign-off's
+     - +0.553 against +0.607 ns (run 028)
+     - pending
+   * - Peak window, power
+     - March program 2, 158.56 mW
+     - pending
+   * - Static drop, capture window
+     - 0.837%
+     - pending
+   * - Static drop, March window
+     - pending
+     - pending
+   * - Static drop, idle
+     - pending
+     - pending
+   * - Energy of one region (capture window)
+     - 730.6 nJ
+     - pending
+   * - Hold buffers in the final netlist
+     - 427 (run 028)
+     - pending
+   * - Cell area without the SRAMs
+     - 696,679 um2 (run 028)
+     - pending
+   * - Global-route overflow
+     - 16,899 tracks, all with free tracks (run 028)
+     - pending
+   * - Density, DRC, LVS, antenna on the filled GDS
+     - passed, clean (run 028)
+     - pending
+
+The power figures of release 3.0 in this table come from the windowed
+measurement of section 15.3, whose run record is pending.

@@ -9,7 +9,7 @@ barbel_rfc,exceptions,14
 barbel_rfc,hold_slack_ns,0.055644
 barbel_rfc,max_delays_ns,48.7
 barbel_rfc,period_ns,8.7
-barbel_rfc,power_mw,90.608
+barbel_rfc,power_mw,132.742
 barbel_rfc,region_overhead_cycles,7
 barbel_rfc,setup_slack_ns,1.49848
 barbel_rfc,synth_cells,31924
@@ -25,7 +25,7 @@ barbel_rfc-compact,exceptions,14
 barbel_rfc-compact,hold_slack_ns,0.064472
 barbel_rfc-compact,max_delays_ns,48.7
 barbel_rfc-compact,period_ns,8.7
-barbel_rfc-compact,power_mw,91.8763
+barbel_rfc-compact,power_mw,135.028
 barbel_rfc-compact,region_overhead_cycles,7
 barbel_rfc-compact,setup_slack_ns,0.313021
 barbel_rfc-compact,synth_cells,31723
@@ -41,7 +41,7 @@ barbel_rfc-eco1,exceptions,14
 barbel_rfc-eco1,hold_slack_ns,0.055657
 barbel_rfc-eco1,max_delays_ns,48.7
 barbel_rfc-eco1,period_ns,8.7
-barbel_rfc-eco1,power_mw,90.6092
+barbel_rfc-eco1,power_mw,132.744
 barbel_rfc-eco1,region_overhead_cycles,7
 barbel_rfc-eco1,setup_slack_ns,1.46042
 barbel_rfc-eco1,synth_cells,31723
@@ -57,7 +57,7 @@ barbel_rfc-fast,exceptions,14
 barbel_rfc-fast,hold_slack_ns,0.080488
 barbel_rfc-fast,max_delays_ns,47.5
 barbel_rfc-fast,period_ns,7.5
-barbel_rfc-fast,power_mw,108.119
+barbel_rfc-fast,power_mw,158.559
 barbel_rfc-fast,region_overhead_cycles,7
 barbel_rfc-fast,setup_slack_ns,0.606639
 barbel_rfc-fast,synth_cells,31815
