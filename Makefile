@@ -311,7 +311,7 @@ ci:
 	    "compact-early=$(COMPACT) signoff-early" \
 	    "fast-place=$(MAKE) --no-print-directory fast-place" \
 	    "fast-check-floorplan=$(FAST) check-floorplan check-floorplan-selftest" \
-	    "check-period=$(MAKE) --no-print-directory eco-synth check-period check-period-selftest" \
+	    "check-period=$(MAKE) --no-print-directory eco-synth lowpower-source check-period check-period-selftest" \
 	    "fast-equivalence=$(FAST) equivalence" \
 	    "fast-early=$(FAST) signoff-early" \
 	    "lowpower-function=$(MAKE) --no-print-directory lowpower-function lowpower-source-selftest" \
@@ -679,7 +679,7 @@ fast-spare-map: fast
 signoff-fast:
 	scripts/ci_steps.sh \
 	    "signoff-fast=$(SLOT) $(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/fast/signoff/barbel_rfc_fast -j $(SIGNOFF_JOBS)" \
-	    "check-period=$(MAKE) --no-print-directory eco-synth check-period check-period-selftest" \
+	    "check-period=$(MAKE) --no-print-directory eco-synth lowpower-source check-period check-period-selftest" \
 	    "fast-check-floorplan=$(FAST) check-floorplan check-floorplan-selftest" \
 	    "fast-check-scan=$(FAST) check-scan SCAN_STAGE=final check-scan-selftest" \
 	    "fast-check-reset-x=$(FAST) check-reset-x RESET_X_FILES=$(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/fast/6_final.v" \

@@ -315,3 +315,43 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 696,679 (70.2%, 3.0)
      - 029_release_3_0.rst
+   * - 030
+     - 29786f8
+     - windowed peak power of releases 1.0 to 3.0, re-recorded sign-off (SIGNOFF PASS on all four)
+     - +0.607 (3.0)
+     - 0
+     - +0.080 (3.0)
+     - 16,899 tracks over (3.0)
+     - 0 (DRC deck)
+     - 696,679 (3.0)
+     - 030_power_windows.rst
+   * - 031
+     - 8b85c78
+     - release 3.1, RTL levers on the grade's flow, sign-off without a record row (29 passed, record failed)
+     - +0.572
+     - 0
+     - +0.051
+     - 15,008 tracks over, all with free tracks
+     - 0 (DRC deck)
+     - 703,699 (70.4%)
+     - 031_lowpower_rtl.rst
+   * - 032
+     - 1cfdd26
+     - flow levers tried on release 3.0's netlist (trial variants fast_lp*), routed and slack checked
+     - +0.196 to +0.617
+     - 0
+     - +0.055 to +0.091
+     - 7,399 to 16,421 tracks over by seed
+     - 0 (router)
+     - 689,374 to 707,966
+     - 032_flow_levers.rst
+   * - 033
+     - 1cfdd26
+     - release 3.1, every lever, recording sign-off run (SIGNOFF PASS)
+     - +0.152
+     - 0
+     - +0.085
+     - 15,418 tracks over, all with free tracks
+     - 0 (DRC deck)
+     - 703,256 (70.4%)
+     - 033_lowpower_signoff.rst

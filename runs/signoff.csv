@@ -63,3 +63,25 @@ barbel_rfc-fast,setup_slack_ns,0.606639
 barbel_rfc-fast,synth_cells,31815
 barbel_rfc-fast,timed_endpoints,43257
 barbel_rfc-fast,wire_length_um,5.26122e+06
+barbel_rfc-lowpower,bench_capture_from_ns,6033.75
+barbel_rfc-lowpower,bench_capture_to_ns,13766.2
+barbel_rfc-lowpower,bench_dense_from_ns,118856
+barbel_rfc-lowpower,bench_dense_to_ns,126589
+barbel_rfc-lowpower,bench_idle_from_ns,165116
+barbel_rfc-lowpower,bench_idle_to_ns,194359
+barbel_rfc-lowpower,bench_lanes,4
+barbel_rfc-lowpower,bench_region_cycles,519
+barbel_rfc-lowpower,cell_area_um2,703256
+barbel_rfc-lowpower,core_area_um2,3.03192e+06
+barbel_rfc-lowpower,die_area_um2,3.18354e+06
+barbel_rfc-lowpower,excepted_endpoints,3632
+barbel_rfc-lowpower,exceptions,14
+barbel_rfc-lowpower,hold_slack_ns,0.08508
+barbel_rfc-lowpower,max_delays_ns,47.5
+barbel_rfc-lowpower,period_ns,7.5
+barbel_rfc-lowpower,power_mw,118.979
+barbel_rfc-lowpower,region_overhead_cycles,7
+barbel_rfc-lowpower,setup_slack_ns,0.151704
+barbel_rfc-lowpower,synth_cells,32052
+barbel_rfc-lowpower,timed_endpoints,43461
+barbel_rfc-lowpower,wire_length_um,5.12833e+06
