@@ -404,9 +404,9 @@ power-workloads-selftest:
 # From a clean checkout: the release 1.0 layout to the filled GDS, ECO 1
 # on it, and releases 2.0, 3.0 and 3.1 laid out afresh, then for each of
 # the five the whole sign-off run, the project's own checks and the hand-off
-# views, the 1.0 reports of the run record too. The layouts are built by
-# one make with up to three jobs, since ECO 1 waits for 1.0 and the others
-# are independent. The five chains then run side by side, each a make of
+# views, the 1.0 reports of the run record too. The patched sources are
+# written first, and then the four layouts are built side by side, each by
+# a make of its own, ECO 1 after 1.0. The five chains then run side by side, each a make of
 # its own without parallel jobs, because its steps run targets that must
 # follow one another. Every step runs, each chain writes its own log, and
 # a summary line counts its steps. Only two whole sign-off runs fit in the
@@ -418,14 +418,22 @@ power-workloads-selftest:
 SIGNOFF_FLAGS  = $(if $(RELEASE),--release,--record)
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_SLOTS ?= 2
-LAYOUT_JOBS   ?= 3
 SLOT           = scripts/run_slot.sh $(abspath $(BUILD))/signoff_slots $(SIGNOFF_SLOTS)
 CHAIN          = $(MAKE) --no-print-directory SIGNOFF_JOBS=5
 CHAINS         = base eco1 compact fast lowpower
 CHAIN_LOGS     = $(foreach chain,$(CHAINS),$(BUILD)/signoff_$(chain).log)
 
 .PHONY: signoff signoff-base signoff-layouts
-signoff-layouts: fill eco1 compact fast lowpower
+signoff-layouts:
+	$(MAKE) --no-print-directory eco-source fast-source lowpower-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL_FILES)"
+	{ $(MAKE) --no-print-directory fill && $(MAKE) --no-print-directory eco-fill; } \
+	    > $(BUILD)/layout_base.log 2>&1 & base=$$!; \
+	$(COMPACT) fill > $(BUILD)/layout_compact.log 2>&1 & compact=$$!; \
+	$(FAST) fill > $(BUILD)/layout_fast.log 2>&1 & fast=$$!; \
+	$(LOWPOWER) fill > $(BUILD)/layout_lowpower.log 2>&1 & lowpower=$$!; \
+	status=0; for pid in $$base $$compact $$fast $$lowpower; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || tail -n 5 $(BUILD)/layout_*.log; exit $$status
 
 signoff:
 	@echo "signoff: logs in $(CHAIN_LOGS)"
@@ -433,7 +441,7 @@ signoff:
 	mkdir -p $(BUILD)
 	while true; do free -m | awk '/^Mem:/ {print $$3}'; sleep 20; done > $(BUILD)/signoff_memory.txt & sampler=$$!; \
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j $(LAYOUT_JOBS) signoff-layouts > $(BUILD)/signoff_layouts.log 2>&1 \
+	$(MAKE) --no-print-directory signoff-layouts > $(BUILD)/signoff_layouts.log 2>&1 \
 	    || { kill $$sampler; tail -30 $(BUILD)/signoff_layouts.log; exit 1; }; \
 	echo "signoff: layouts built in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	pids=""; \
