@@ -411,35 +411,53 @@ takes as its sources. The ring runs on TopMetal1 and TopMetal2, 5.0 um wide,
 7.2 Peak power and static drop
 ------------------------------
 
-Peak power is the larger of the two workloads of the specification, March
-on all ten SRAMs and capture followed by classification (Barbel-RFC
-specification, section 10). ``make power-workloads`` runs the power and
-static drop checks of the sign-off command on each workload, with the routed
-netlist and its extracted parasitics. The figures of the signed run are
-listed below.
+Peak power is the largest of the block's full-rate windows (Barbel-RFC
+specification, section 15.2): the capture of a region with its
+classification, the same with a fail in every bank slice (dense), and each
+March program on all ten SRAMs, without the host's set-up and reprogramming
+around them. ``make power-workloads`` runs the power and static drop checks
+of the sign-off command on each window, with the routed netlist and its
+extracted parasitics. The figures of every release are listed below (runs
+030 and 033). They are estimates, because the SRAMs are priced from their
+Liberty, and glitch power is not counted.
 
 .. list-table::
    :header-rows: 1
 
-   * - Workload
-     - Power (mW)
-     - VDD drop (%)
-     - VSS drop (%)
-   * - March on all ten SRAMs (peak)
-     - 90.6
-     - 0.805
-     - 0.757
+   * - Window
+     - 1.0 and 1.1
+     - 2.0
+     - 3.0
+     - 3.1
+   * - March C- on row stripes (peak)
+     - 132.74 mW, 1.177%
+     - 135.03 mW, 1.189%
+     - 158.56 mW, 1.371%
+     - 118.98 mW, 0.986%
    * - Capture and classification
-     - 21.4
-     - 0.238
-     - 0.243
+     - 80.30 mW, 0.702%
+     - 80.55 mW, 0.711%
+     - 94.48 mW, 0.837%
+     - 50.69 mW, 0.460%
+   * - Dense capture and classification
+     - 82.78 mW, 0.714%
+     - 83.01 mW, 0.717%
+     - 97.36 mW, 0.844%
+     - 90.08 mW, 0.744%
+   * - Idle, programmed, clock running
+     - 17.96 mW, 0.216%
+     - 17.99 mW, 0.230%
+     - 21.87 mW, 0.269%
+     - 5.99 mW, 0.114%
 
-The block's static drop limit is 2% at 1.25 times peak power, held as 1.6%
-at peak power, and both workloads are checked against it. The March current
-lies mostly in the SRAMs and the capture current in the center, farthest
-from the taps. The drop was computed with the ten taps alone as sources, so
-it covers the block's grid from the taps inward and none of the top's.
-Glitch power is not counted.
+The drop is the larger of VDD and VSS. The block's static drop limit is 2%
+at 1.25 times peak power, held as 1.6% at the power of each judged window.
+The March current lies mostly in the SRAMs and the capture current in the
+center, farthest from the taps. The drop was computed with the ten taps
+alone as sources, so it covers the block's grid from the taps inward and
+none of the top's. The top should budget the supply for the peak window,
+not for the averages of whole bench runs given before (90.6 mW for 1.0 and
+108.1 mW for 3.0).
 
 8 Layers and regions
 ====================
@@ -948,3 +966,30 @@ the specification's grade section (section 14.8). The hand-off views of
 release 3.0 are written by ``make fast-views`` into ``build/fast/views``,
 and its spare-cell map by ``make fast-spare-map`` into
 ``build/fast/spare_map.csv``.
+
+14 Release 3.1, power recovery
+==============================
+
+Release 3.1 has the ports, registers, modes, port budgets, outline, pins
+and taps of release 3.0, with ``clk_core`` at 7.50 ns (Barbel-RFC
+specification, section 15). The figures below come from its recording
+sign-off run (run 033). What differs at the boundary from release 3.0 is
+listed below.
+
+* Every port behaves cycle by cycle as in release 3.0. The capture inputs
+  ``cap_valid`` and ``cap_ready`` now also drive the enable of the capture
+  registers' clock gate, whose clock leads the registers, and the input
+  budget of 4.0 ns after the capture inputs holds with sign-off's slack.
+* The peak power falls from 158.56 to 118.98 mW (March window), the
+  capture window from 94.48 to 50.69 mW, and idle from 21.87 to 5.99 mW
+  (section 7.2). A capture region whose words fail in every bank slice
+  draws 90.08 mW, because every bank is then written.
+* The register clock tree starts after two delay buffers, so the mean
+  arrival of ``clk_core`` at slow is 1.929 ns against 1.909 ns, and the
+  SRAM clock pins lead it by 1.151 to 1.447 ns.
+* Pins, taps and outline are those of release 3.0.
+
+Sign-off gives setup +0.152 ns at slow and hold +0.085 ns at fast over
+every mode. The hand-off views of release 3.1 are written by ``make
+lowpower-views`` into ``build/lowpower/views``, and its spare-cell map by
+``make lowpower-spare-map`` into ``build/lowpower/spare_map.csv``.

@@ -1312,14 +1312,20 @@ power of every release is therefore taken over windows of full-rate work:
   operations, from the March controller's start to its end, so the host's
   reprogramming between programs lies outside it. The program of the
   highest power is the March window of the release.
+* The dense capture window of ``+test=dense`` is marked like the capture
+  window, over a region in which every location is captured once with one
+  or two failing bits in each of the nine bank slices, so that every word
+  writes every bank. Release 3.1 leaves a bank with an all-zero slice
+  disabled (section 15.5), so its workload window no longer shows the
+  capture power of a dense region (review row Q1).
 * The idle window of ``+test=idle`` follows a set-up by register writes
   alone, with the configuration of the workload run, after which 4,000
   ``clk_core`` cycles pass with no capture word, start or AHB transfer. It
   runs from cycle 100 to cycle 3,999, after the crossing of the last write
   has settled.
 
-The peak is defined once, as the larger of the capture window and the March
-window. The windows are listed below at both periods, with the capture words
+The peak is defined once, as the largest of the two capture windows and the
+March window. The windows are listed below at both periods, with the capture words
 or March operations that each holds. Program 10 of the March run has no
 elements and is left out.
 
@@ -1370,6 +1376,10 @@ elements and is left out.
      - 11,776
      - 647,440.950 to 749,944.350
      - 558,333.750 to 646,698.750
+   * - Dense capture
+     - 512
+     - 6,416.250 to 15,385.950
+     - 5,576.250 to 13,308.750
    * - Idle
      - cycles 100 to 3,999
      - 7,799.550 to 41,720.850
@@ -1381,137 +1391,155 @@ and March windows from a run on the RTL, at the configuration's period and
 the bench's seed. The netlist's run repeats these times exactly, because it
 gives the same stimulus at the same seed and period. Sign-off's power check
 then runs once for each window, with the window's times as its ``from_ns``
-and ``to_ns``, and for idle with the ``FIGURE`` lines ``idle_from_ns`` and
-``idle_to_ns`` that the run prints. Every March program is judged for
+and ``to_ns``, and for the dense and idle runs with the ``FIGURE`` lines
+that the run prints (``dense_from_ns``, ``dense_to_ns``, ``idle_from_ns``
+and ``idle_to_ns``). Every March program is judged for
 power, and the capture window, the March window and idle for power and for
 static drop against 1.6%. The run fails unless every check passes and the
 power window of the release's sign-off configuration is its peak window.
 ``+test=idle`` writes registers and reads none, so the testbench of release
 3.1 gives the idle window of the earlier releases as well.
 
-15.3 Power of release 3.0 by window
------------------------------------
+15.3 Power of every release by window
+-------------------------------------
 
-Release 3.0 was measured on its routed layout by sign-off's power check on
-each window, at the typical corner and with the activity of the netlist's
-run without cell delays, so glitch power is not counted. Its run record is
-pending, and programs 7 to 9 and idle are not yet measured. These figures
-are the baseline of the targets of section 15.7. The power of each window
-is listed below, with a place for release 3.1.
+Every release was measured on its routed layout by sign-off's power check on
+each window, at the typical corner, with the activity of the netlist's run
+without cell delays, so glitch power is not counted. The SRAMs are priced
+from their Liberty, which the check applies to the duty cycles of their
+enables as if these were independent, so every figure in this section is an
+estimate (review row Q2). Releases 1.0 to 3.0 are those of run 030 and
+release 3.1 that of run 033. The power and static drop of the judged
+windows are listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Window
-     - Release 3.0 (mW)
-     - Release 3.1 (mW)
-   * - Capture
-     - 94.48
-     - pending
-   * - March program 1
-     - 112.93
-     - pending
-   * - March program 2 (March C-, row stripes)
-     - 158.56
-     - pending
-   * - March program 3
-     - 145.26
-     - pending
-   * - March program 4
-     - 113.58
-     - pending
-   * - March program 5
-     - 147.07
-     - pending
-   * - March program 6
-     - 138.73
-     - pending
-   * - March programs 7, 8 and 9
-     - pending
-     - pending
+     - 1.0 and 1.1
+     - 2.0
+     - 3.0
+     - 3.1
+   * - March program 2 (peak)
+     - 132.74 mW, 1.177%
+     - 135.03 mW, 1.189%
+     - 158.56 mW, 1.371%
+     - 118.98 mW, 0.986%
+   * - Capture window
+     - 80.30 mW, 0.702%
+     - 80.55 mW, 0.711%
+     - 94.48 mW, 0.837%
+     - 50.69 mW, 0.460%
+   * - Dense capture window
+     - 82.78 mW, 0.714%
+     - 83.01 mW, 0.717%
+     - 97.36 mW, 0.844%
+     - 90.08 mW, 0.744%
    * - Idle
-     - pending
-     - pending
+     - 17.96 mW, 0.216%
+     - 17.99 mW, 0.230%
+     - 21.87 mW, 0.269%
+     - 5.99 mW, 0.114%
+   * - Whole March run, as recorded before
+     - 90.6 mW
+     - 91.9 mW
+     - 108.1 mW
+     - not used
 
-Program 2 is the March window and the peak of release 3.0. It draws
-158.56 mW, against 108.1 mW for the whole March run, and the capture window
-draws 94.48 mW, against 25.6 mW for the whole workload run (run 029). The
-capture window is not the peak.
+Program 2 (March C- on row stripes) is the highest March program and the
+peak of every release. The other programs of releases 3.0 and 3.1 draw
+112.93 and 96.61 mW (program 1), 145.26 and 116.20 mW (3), 113.58 and
+97.21 mW (4), 147.07 and 113.75 mW (5), 138.73 and 110.94 mW (6), 138.69 and
+110.89 mW (7), 138.81 and 111.02 mW (8), and 147.14 and 113.81 mW (9). The
+energy of one region in the capture window is 730.6 nJ in release 3.0 and
+391.9 nJ in release 3.1.
 
-The power of each judged window splits by kind as listed below.
+The power of each window of releases 3.0 and 3.1 splits by kind as listed
+below, in mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Window
-     - SRAM macros (mW)
-     - Registers (mW)
-     - Clock network (mW)
-     - Combinational (mW)
-   * - Capture, release 3.0
-     - 67.98
-     - 15.82
-     - 9.01
-     - 1.67
-   * - Capture, release 3.1
-     - pending
-     - pending
-     - pending
-     - pending
-   * - March window, release 3.0 (program 2)
+     - SRAM macros
+     - Registers
+     - Clock network
+     - Combinational
+   * - March window, 3.0
      - 84.57
      - 41.45
      - 13.49
      - 19.05
-   * - March window, release 3.1
-     - pending
-     - pending
-     - pending
-     - pending
-   * - Idle, release 3.0
-     - pending
-     - pending
-     - pending
-     - pending
-   * - Idle, release 3.1
-     - pending
-     - pending
-     - pending
-     - pending
+   * - March window, 3.1
+     - 84.58
+     - 20.99
+     - 8.75
+     - 4.66
+   * - Capture, 3.0
+     - 67.98
+     - 15.82
+     - 9.01
+     - 1.67
+   * - Capture, 3.1
+     - 31.66
+     - 9.88
+     - 7.49
+     - 1.66
+   * - Idle, 3.0
+     - 0.00
+     - 13.62
+     - 8.19
+     - 0.05
+   * - Idle, 3.1
+     - 0.00
+     - 2.04
+     - 3.90
+     - 0.04
 
 Registers and macros keep their unit's name in the flat netlist, while
 logic and buffers do not, so only registers and macros can be split by
 unit. The register groups on which the levers act draw the power listed
-below.
+below, in mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
-     - March window, 3.0 (mW)
-     - March window, 3.1 (mW)
-     - Capture, 3.0 (mW)
-     - Capture, 3.1 (mW)
+     - March, 3.0
+     - March, 3.1
+     - Capture, 3.0
+     - Capture, 3.1
+     - Idle, 3.0
+     - Idle, 3.1
    * - Read registers of the banks (``g_bank[*].u_read``)
      - 15.31
-     - pending
+     - 2.23
      - 6.72
-     - pending
+     - 3.56
+     - 6.49
+     - 0.10
    * - Collars (``g_bank[*].u_collar``)
      - 15.54
-     - pending
+     - 15.08
      - 0.07
-     - pending
+     - 0.07
+     - 0.00
+     - 0.00
    * - Capture registers (``u_capture``)
      - 3.28
-     - pending
+     - 0.05
      - 3.32
-     - pending
+     - 1.76
+     - 3.18
+     - 0.01
 
-In program 2 the read registers, which only classification uses, draw about
-as much as the collars that run the test. The capture registers draw the
-same in both windows, because they load the capture port in every cycle,
-valid or not.
+In program 2 of release 3.0 the read registers, which only classification
+uses, drew about as much as the collars that run the test, and the buffers
+of the gather behind them another 14.61 mW, which fall to 3.17 mW in
+release 3.1. The saving of each lever is given by runs 031 and 033: the
+RTL's gates and SRAM rule alone take the peak to 119.46 mW, the capture
+window to 50.66 mW and idle to 5.99 mW, and the flow's levers take a
+further 0.5 mW off the peak and nothing measurable at idle.
 
 15.4 Clock gates
 ----------------
@@ -1619,7 +1647,8 @@ For a capture write its memory and write enables come from ``wr_valid_q``
 and the OR of its slice of ``wr_mask_q``. The address multiplexer still
 selects the capture address on ``wr_valid_q`` alone, so the address paths
 of release 3.0 do not change. In the workload run the capture writes fall
-from 512 per bank to 108 to 143 (run record pending).
+from 512 per bank to 108 to 168, and in the dense run, where every word
+holds a fail in every bank slice, they stay at 512 (section 15.2).
 
 No read enable is raised in a write cycle, and no read is issued whose data
 nothing uses. Both rules already held in release 3.0, where a probe saw no
@@ -1644,21 +1673,35 @@ figures of the tree are listed below.
    * - Figure
      - Release 3.0 (run 028)
      - Release 3.1
-   * - Register tree mean arrival at slow, flow's extraction
-     - 1.834 ns
-     - pending
-   * - Buffer levels from ``clk_core`` to a register
-     - not recorded
-     - pending
-   * - Largest distance of a gate from the centroid of its registers
-     - not recorded
-     - pending
+   * - Register tree mean arrival at slow, sign-off
+     - 1.909 ns
+     - 1.929 ns
+   * - Buffer levels from ``clk_core`` to an ungated register
+     - 10
+     - 12, two of them the register tree's delay buffers
+   * - Clock network power, March window and idle
+     - 13.49 and 8.19 mW
+     - 8.75 and 3.90 mW
+   * - Largest distance of a gate from the centroid of its registers, after the tree
+     - 126.6 um (``u_gate_collar``)
+     - 344.6 um (``u_capture.u_gate_word``)
    * - Routed SRAM clock lead at slow
      - 0.899 to 1.267 ns
-     - pending
+     - 1.151 to 1.447 ns
    * - SRAM clock pins inside 1.08 to 1.35 ns
      - 4 of 10
-     - pending
+     - 8 of 10, banks 1 and 3 above it
+   * - Hold buffers in the final netlist
+     - 427
+     - 300
+
+Release 3.0's figures are those of runs 028 and 032, and release 3.1's
+those of run 033. The capture gate drives 553 registers spread along the
+whole west edge, so no place lies near all of them, and its tree of 108
+buffers takes the spread. Banks 1 and 3 lead by 0.097 ns more than the
+window allows, because the placement estimate reads their two-stage chains
+0.17 ns slower than they route. Sign-off's setup into their enables is met,
+and the miss stands in ``signoff/pending``.
 
 15.7 Targets
 ------------
@@ -1717,10 +1760,15 @@ adds the following:
   ``vd_ready``, and each reset alone in mid-traffic followed by an access in
   the first cycle after it.
 
+* ``+test=dense``, which captures every location once at full rate with a
+  fail in every bank slice, checks every verdict and record, and prints
+  ``FIGURE dense_from_ns`` and ``FIGURE dense_to_ns``.
+
 The sign-off command takes at most twelve runs, so ``+test=idle`` runs
-after ``+test=collisions`` and ``+test=edges`` after ``+test=resets``, each
-through ``+then=`` from a reset of both domains. The power check runs
-``+test=idle`` alone.
+after ``+test=collisions``, ``+test=edges`` after ``+test=resets`` and
+``+test=dense`` after ``+test=registers``, each through ``+then=`` from a
+reset of both domains. The power check runs ``+test=idle`` and
+``+test=dense`` alone.
 
 Mutants are drawn on the patched RTL, and 29 of the 30 mutants and 17 of
 the 20 control mutants are caught. A mutant that holds a gate open
@@ -1754,8 +1802,12 @@ shows that. The survivors and the mutants set aside are listed below.
      - The capture gate held open
      - Set aside by the proof (review row P5)
 
-Coverage reaches 99.57% of lines and 99.14% of branches. The run record of
-these figures is pending.
+Two more mutants of the new logic would pass every run if drawn (review row
+Q4): the OR of the verdict tags dropped from the verdict gate's enable,
+whose other two terms already cover every edge from ``T+2`` to ``T+519``,
+and a bank's slice OR stuck at 1, which only undoes the SRAM rule. Neither
+changes a port. Coverage reaches 99.57% of lines and 99.14% of branches,
+and the mutant figures are those of the recording run (run 033).
 
 15.9 Settings by variant
 ------------------------
@@ -1765,7 +1817,6 @@ those of release 3.0 are listed below, and every other setting is that of
 section 14.7. Its sign-off configuration, ``barbel_rfc-lowpower``, holds
 goals on the ``clk_core`` period (at most 7.50 ns), the die area
 (3,183,545 um2) and ``power_mw`` on its peak window (at most 142.70 mW).
-Settings not yet chosen read pending.
 
 .. list-table::
    :header-rows: 1
@@ -1778,26 +1829,29 @@ Settings not yet chosen read pending.
      - Release 3.0's, with the power recovery patches after ECO 1's
    * - Power window of the sign-off configuration
      - March program 2, 50,253.750 to 96,378.750 ns
-     - The peak window, pending (program 2 until measured)
-   * - Clock gate placement
-     - By global placement
-     - Beside the registers of each gate, pending
-   * - Register clock tree buffers
-     - ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``
-     - pending
-   * - SRAM clock lead aim, branch repeater
-     - 1.0 ns, ``sg13g2_buf_16``
-     - pending
-   * - Power recovery after timing closes
+     - The same, which is also release 3.1's peak
+   * - Bank 6's mask registers (``PLACE_MASK_BANKS``)
+     - where global placement puts them
+     - moved below the bank's read strip (6)
+   * - Clock gate placement (``CLOCK_GATE_PLACE``)
+     - by global placement and the tree builder
+     - at the centroid of each gate's registers (1)
+   * - Register tree delay (``SRAM_CLOCK_TREE_DELAY``)
+     - none
+     - two ``sg13g2_buf_8`` between the port and the tree, 0.18 ns at slow
+   * - SRAM clock branch (``SRAM_CLOCK_CHAIN_AT_ROOT``, ``SRAM_CLOCK_LEAD``)
+     - one root buffer for every chain, 1.0 ns aim, ``sg13g2_buf_16``
+     - each chain's first buffer at the root, at least two stages, 1.1 ns aim, ``sg13g2_buf_16``
+   * - Power recovery (``POWER_RECOVERY``)
      - off
-     - pending
+     - downsizing of every path with setup slack on the global routes (100)
 
 15.10 Measured figures
 ----------------------
 
-The figures of release 3.1 come from its recording sign-off run, which is
-pending, and are listed below against release 3.0. The power of every
-window stands in section 15.3 and the clock tree in section 15.6.
+The figures of release 3.1 come from its recording sign-off run (run 033)
+and are listed below against release 3.0 (runs 028 and 030). The power of
+every window stands in section 15.3 and the clock tree in section 15.6.
 
 .. list-table::
    :header-rows: 1
@@ -1809,38 +1863,47 @@ window stands in section 15.3 and the clock tree in section 15.6.
      - 7.50 ns
      - 7.50 ns
    * - Setup, hold at sign-off
-     - +0.607, +0.080 ns (run 028)
-     - pending
+     - +0.607, +0.080 ns
+     - +0.152, +0.085 ns
    * - Flow's setup against sign-off's
-     - +0.553 against +0.607 ns (run 028)
-     - pending
-   * - Peak window, power
-     - March program 2, 158.56 mW
-     - pending
-   * - Static drop, capture window
-     - 0.837%
-     - pending
-   * - Static drop, March window
-     - pending
-     - pending
-   * - Static drop, idle
-     - pending
-     - pending
+     - +0.553 against +0.607 ns
+     - +0.124 against +0.152 ns
+   * - Peak, March program 2 (estimate)
+     - 158.56 mW
+     - 118.98 mW, 25.0% lower (target at least 10%)
+   * - March window (estimate)
+     - 158.56 mW
+     - 118.98 mW, 25.0% lower (target at least 15%)
+   * - Capture window (estimate)
+     - 94.48 mW
+     - 50.69 mW, 46.3% lower (target lower)
+   * - Idle (estimate)
+     - 21.87 mW
+     - 5.99 mW, 72.6% lower (target at least 50%)
+   * - Static drop, March, capture, dense, idle
+     - 1.371, 0.837, 0.844, 0.269%
+     - 0.986, 0.460, 0.744, 0.114%
    * - Energy of one region (capture window)
      - 730.6 nJ
-     - pending
+     - 391.9 nJ
+   * - Registers behind a clock gate
+     - 3,450 of 5,749
+     - 5,480 of 5,767
    * - Hold buffers in the final netlist
-     - 427 (run 028)
-     - pending
-   * - Cell area without the SRAMs
-     - 696,679 um2 (run 028)
-     - pending
+     - 427
+     - 300
+   * - Cells after synthesis, cell area without the SRAMs
+     - 31,815, 696,679 um2
+     - 32,052, 703,256 um2
    * - Global-route overflow
-     - 16,899 tracks, all with free tracks (run 028)
-     - pending
+     - 16,899 tracks, tightest 135% at the west edge
+     - 15,418 tracks, tightest 113% in the center
    * - Density, DRC, LVS, antenna on the filled GDS
-     - passed, clean (run 028)
-     - pending
+     - passed, clean
+     - passed, clean
 
-The power figures of release 3.0 in this table come from the windowed
-measurement of section 15.3, whose run record is pending.
+Every target of section 15.7 is met. Two figures of the flow stand in
+``signoff/pending``: the global route starts detailed routing with overflow
+(section 15.6 and run 032 give the cause, vertical traffic through the
+center that no floorplan change within the outline removed), and two SRAM
+clock pins lead by 0.097 ns more than the window of section 14.3.

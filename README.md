@@ -11,17 +11,39 @@ uncorrectable locations are logged in a tenth SRAM for the host, which
 reaches the block over AHB-Lite. A programmable March controller tests all
 ten SRAMs through their BIST ports.
 
-![Signed layout of release 2.0](doc/layout_compact.png)
+![Signed layout of release 3.1](doc/layout_lowpower.png)
 
-The picture shows the signed, routed block of release 2.0 (run 020), 2,185
+The picture shows the signed, routed block of release 3.1 (run 033), 2,185
 by 1,457 um: ten SRAMs in two facing columns of five rows, the lanes in the
 center, and each bank's read logic in the channels between facing rows.
-Releases 1.0 and 1.1 have the same arrangement on a die of 2,385 by 1,590 um
-([doc/layout.png](doc/layout.png), run 012), with bank 8 beside the center. Release 3.0 keeps the outline
-and arrangement of 2.0 ([doc/layout_fast.png](doc/layout_fast.png), run
-028).
+Releases 2.0 and 3.0 have the same outline and arrangement
+([doc/layout_compact.png](doc/layout_compact.png), run 020, and
+[doc/layout_fast.png](doc/layout_fast.png), run 028). Releases 1.0 and 1.1
+have it on a die of 2,385 by 1,590 um ([doc/layout.png](doc/layout.png),
+run 012), with bank 8 beside the center.
 
 ## Releases
+
+Release 3.1 is release 3.0 with its power recovered: the same function,
+ports, port budgets, `clk_core` at 7.50 ns and compact outline (Barbel-RFC
+specification, section 15). Fourteen more clock gates put 5,480 of 5,767
+registers behind a gate, a bank whose slice of a capture word is all zero
+is not written, and the flow variant `lowpower` adds the mask-register move
+at the west edge, clock gates at their registers' centroid, a register-tree
+delay and SRAM chains started at the root for the SRAM clock lead, and
+downsizing on the global routes. Its sources are 3.0's with two more
+patches after ECO 1's (`lowpower/`). Its recording sign-off run gave
+`SIGNOFF PASS barbel_rfc-lowpower: 29 passed`, with setup +0.152 ns and hold
++0.085 ns at 7.50 ns, and a peak of 118.98 mW against 158.56 mW for 3.0
+(run 033, `runs/033_lowpower_signoff.rst`); runs 031 and 032 give each
+lever's share. Release 3.1 is commit `7687c09` (tag `v3.1`), and its release
+run is run 034.
+
+Every release's peak power is now measured on full-rate windows, the
+capture of a region with its classification and each March program, where
+before it was the average of a whole bench run with the host's set-up
+inside it (run 030). The peak of every release is March C- on row stripes,
+and every static drop stays below 1.6%.
 
 Release 3.0 is a 133 MHz speed grade of release 2.0: the same function,
 ports, port budgets in ns and compact outline, with `clk_core` at 7.50 ns
@@ -82,11 +104,12 @@ that changes the 1.0 database.
 | 1.1 | `make eco1`, then `make eco1-views` | `signoff/barbel_rfc_eco1.toml` | `build/eco1/views/` |
 | 2.0 | `make compact`, then `make compact-views` | `signoff/barbel_rfc_compact.toml` | `build/compact/views/` |
 | 3.0 | `make fast`, then `make fast-views` | `signoff/barbel_rfc_fast.toml` | `build/fast/views/` |
+| 3.1 | `make lowpower`, then `make lowpower-views` | `signoff/barbel_rfc_lowpower.toml` | `build/lowpower/views/` |
 
-`make signoff` builds all four and runs the four sign-offs with every own
-check, two sign-off runs at a time. It also compares the final DEFs and
-filled GDS files of 1.0, 1.1, 2.0 and 3.0 with those of their release runs
-(`runs/release_digests.txt`).
+`make signoff` builds all five side by side and runs the five sign-offs
+with every own check, two sign-off runs at a time. It also compares the
+final DEFs and filled GDS files of 1.0, 1.1, 2.0 and 3.0 with those of their
+release runs (`runs/release_digests.txt`).
 
 ## Status
 
@@ -95,25 +118,26 @@ from run 029, the release run of 3.0 from a clean checkout of `dc13b91`,
 and equal those of the recording runs 012 (1.0), 014 (1.1), 020 (2.0) and
 028 (3.0).
 
-| Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 |
-|---|---|---|---|---|---|
-| Planned size | about 32,000 cells (ceiling 64,000) | 31,924 cells, `LANES = 4` | same layout, 9 spare cells in use | 31,723 cells, `LANES = 4` | 31,815 cells, `LANES = 4` |
-| Outline | 3:2, die area at most 3,792,150 um2 (2.0: at most 3,337,000) | 2,385 x 1,590 um | same | 2,185 x 1,457 um, 3,183,545 um2 | same as 2.0 |
-| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.498 ns, TNS 0 | +1.460 ns, TNS 0 | +0.313 ns, TNS 0 | +0.607 ns at 7.50 ns, TNS 0 |
-| Hold, every mode and corner, 50 ps | >= 0 | +0.056 ns (fast) | +0.056 ns (fast) | +0.064 ns (fast) | +0.080 ns (fast) |
-| Recovery and removal | >= 0 | every mode and corner | every mode and corner | every mode and corner | every mode and corner |
-| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 5 cycles | 5 cycles | 5 cycles at 7.50 ns |
-| Region cycles | at most 2048 / LANES + 8 = 520 | 519 | 519 | 519 | 519 |
-| Starting utilization | 56% (2.0: 64% or a sound smaller outline) | 56.2% after synthesis and scan, 58.4% routed | same | 67.0% after synthesis and scan, 70.3% routed | 69.4% placed, 70.2% routed |
-| Static IR drop | 1.6% at the peak workload's power | 0.805% at 90.6 mW (March) | 0.805% at 90.6 mW | 0.803% at 91.9 mW (March) | 0.949% at 108.1 mW (March) |
-| Peak power | larger of two workloads | March 90.6 mW | March 90.6 mW | March 91.9 mW | March 108.1 mW |
-| Spare cells | every logic instance within 200 um of a group | 75 groups | 75 groups, 9 cells used by ECO 1 | 67 groups, none used | 69 groups, none used |
-| Scan | 16 chains, every functional flop | 5,748 of 5,748 flops, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes |
-| Testbench | every run passes | 12 of 12 on RTL and both netlists | 12 of 12, with REGION_FAIL checks | 12 of 12, with REGION_FAIL checks | 12 of 12 at 7.50 ns, with REGION_FAIL checks |
-| Coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20, and 12 of 12 in the new logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
-| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0 (21 nets rerouted) | | |
-| DRC, LVS, antenna on the filled GDS | clean | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met | clean, density met, stricter antenna deck 0 markers |
+| Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 | 3.1 |
+|---|---|---|---|---|---|---|
+| Planned size | about 32,000 cells (ceiling 64,000) | 31,924 cells, `LANES = 4` | same layout, 9 spare cells in use | 31,723 cells, `LANES = 4` | 31,815 cells, `LANES = 4` | 32,052 cells, `LANES = 4` |
+| Outline | 3:2, die area at most 3,792,150 um2 (2.0: at most 3,337,000) | 2,385 x 1,590 um | same | 2,185 x 1,457 um, 3,183,545 um2 | same as 2.0 | same as 2.0 |
+| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.498 ns, TNS 0 | +1.460 ns, TNS 0 | +0.313 ns, TNS 0 | +0.607 ns at 7.50 ns, TNS 0 | +0.152 ns at 7.50 ns, TNS 0 |
+| Hold, every mode and corner, 50 ps | >= 0 | +0.056 ns (fast) | +0.056 ns (fast) | +0.064 ns (fast) | +0.080 ns (fast) | +0.085 ns (fast) |
+| Recovery and removal | >= 0 | every mode and corner | every mode and corner | every mode and corner | every mode and corner | every mode and corner |
+| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 5 cycles | 5 cycles | 5 cycles at 7.50 ns | 5 cycles at 7.50 ns |
+| Region cycles | at most 2048 / LANES + 8 = 520 | 519 | 519 | 519 | 519 | 519 |
+| Starting utilization | 56% (2.0: 64% or a sound smaller outline) | 56.2% after synthesis and scan, 58.4% routed | same | 67.0% after synthesis and scan, 70.3% routed | 69.4% placed, 70.2% routed | 70.4% routed |
+| Static IR drop | 1.6% at the peak, and in each judged window | 1.177% at 132.7 mW (March window), capture 0.702%, idle 0.216% | same as 1.0 | 1.189% at 135.0 mW, capture 0.711%, idle 0.230% | 1.371% at 158.6 mW, capture 0.837%, idle 0.269% | 0.986% at 119.0 mW, capture 0.460%, dense 0.744%, idle 0.114% |
+| Peak power (estimate, run 030 and 033) | largest full-rate window | March C- 132.7 mW (whole run 90.6 mW) | 132.7 mW | 135.0 mW (whole run 91.9 mW) | 158.6 mW (whole run 108.1 mW) | 119.0 mW, 25.0% below 3.0 (goal at most 142.7 mW) |
+| Idle and capture window (estimate) | 3.1: idle at least 50% and capture lower than 3.0 | 18.0 mW, 80.3 mW | same as 1.0 | 18.0 mW, 80.6 mW | 21.9 mW, 94.5 mW | 6.0 mW (-72.6%), 50.7 mW (-46.3%) |
+| Spare cells | every logic instance within 200 um of a group | 75 groups | 75 groups, 9 cells used by ECO 1 | 67 groups, none used | 69 groups, none used | 69 groups, none used |
+| Scan | 16 chains, every functional flop | 5,748 of 5,748 flops, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,767 of 5,767, shift passes |
+| Testbench | every run passes | 12 of 12 on RTL and both netlists | 12 of 12, with REGION_FAIL checks | 12 of 12, with REGION_FAIL checks | 12 of 12 at 7.50 ns, with REGION_FAIL checks | 12 runs (15 tests) at 7.50 ns, with the port cases of the gates |
+| Coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20, and 12 of 12 in the new logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0 (21 nets rerouted) | | | |
+| DRC, LVS, antenna on the filled GDS | clean | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met, stricter antenna deck in run 034 |
 
 What is closed: the specification, the interface document and the review
 table; the reference model, the RTL of every unit and the testbench; the
@@ -166,10 +190,13 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `make compact-views`, `make compact-spare-map` | The hand-off views of 2.0 with their read-back, and its spare-cell map; any other target runs on 2.0 with `VARIANT=compact` |
 | `make fast` | Release 3.0: the patched sources, their synthesis at 7.50 ns and the whole flow in variant `fast` to its filled GDS |
 | `make fast-views`, `make fast-spare-map`, `make fast-antenna-strict` | The hand-off views of 3.0 with their read-back, its spare-cell map, and the kit's stricter antenna deck on its filled GDS; any other target runs on 3.0 with `VARIANT=fast` |
+| `make lowpower` | Release 3.1: the sources with the power patches, their synthesis at 7.50 ns and the whole flow in variant `lowpower` to its filled GDS |
+| `make lowpower-views`, `make lowpower-spare-map`, `make lowpower-antenna-strict` | The hand-off views of 3.1 with their read-back, its spare-cell map, and the stricter antenna deck; any other target runs on 3.1 with `VARIANT=lowpower` |
+| `make clock-tree-report` | Levels, buffers and insertion delay of the clock tree behind every gate |
 | `make check-period` | The `clk_core` period of every mode of every configuration, as sign-off reads it |
 | `make release-digests` | Compares the final DEFs and filled GDS files of 1.0, 1.1, 2.0 and 3.0 with those of their release runs |
 | `make eco-mutants`, `make antenna-strict` | Mutants of the new logic, and the kit's stricter antenna deck on the filled GDS of 1.1 |
-| `make power-workloads` | Power and drop of both peak workloads, naming the peak |
+| `make power-workloads` | Power of every full-rate window (capture, each March program, dense capture, idle) and the drop of the judged ones; fails unless the configuration's power window is the peak |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make check-scan`, `make check-reset-x`, `make check-bist-netlist` | The project's own netlist and reset simulations |
 
@@ -192,6 +219,7 @@ equivalence tools, their versions and which one runs each step are listed in
 | `constraints/` | SDC for `func`, `mbist` and `shift`, and the merged layout mode |
 | `flow/` | Flow settings and layout scripts (floorplan, pins, grid, scan, reset trees, spares, ECO stage, fill, views) |
 | `eco/` | ECO 1: patches of the RTL, model and testbench, the metal-only script and its make include |
+| `lowpower/` | Release 3.1: the clock-gating patch of the RTL, the testbench patch and their make include |
 | `scripts/`, `tests/cases/` | Own checks and the bad inputs that each is seen to fail on |
 | `signoff/` | Sign-off configuration, the locked limits and the open rows |
 | `runs/` | Run table (`runs/index.rst`), a record of each run that decided something, and the recorded sign-off figures |
