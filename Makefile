@@ -406,9 +406,9 @@ power-workloads-selftest:
 # the five the whole sign-off run, the project's own checks and the hand-off
 # views, the 1.0 reports of the run record too. The patched sources are
 # written first, and then the four layouts are built side by side, each by
-# a make of its own, ECO 1 after 1.0. The five chains then run side by side, each a make of
-# its own without parallel jobs, because its steps run targets that must
-# follow one another. Every step runs, each chain writes its own log, and
+# a make of its own, ECO 1 after 1.0. The five chains then run side by
+# side, each a make of its own without parallel jobs, because its steps run
+# targets that must follow one another. Every step runs, each chain writes its own log, and
 # a summary line counts its steps. Only two whole sign-off runs fit in the
 # machine's 48 GB at once (three side by side reached 43 GB in run 021), so
 # those and the power runs take one of two slots. The used memory is
