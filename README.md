@@ -144,26 +144,30 @@ table; the reference model, the RTL of every unit and the testbench; the
 flow from synthesis through scan, reset trees, clock trees, routing, the ECO
 stage and fill to a GDS; ECO 1 with its patches, its metal-only script and
 its sign-off; release 2.0 on the compact outline with its settings by
-variant; release 3.0 at 7.50 ns on that outline; the whole sign-off run of
-all four releases (run 029); the own scan,
-four-state reset, netlist March, floorplan, density, peak-power, period and
-spare-map checks; and the hand-off views of all four releases with their
-read-back.
+variant; release 3.0 at 7.50 ns on that outline; release 3.1 with its power
+patches and flow levers, meeting every power target; the windowed peak
+power and drop of every release; the whole sign-off run of all five
+releases (run 034); the own scan, four-state reset, netlist March,
+floorplan, density, power-window, period and spare-map checks; and the
+hand-off views of all five releases with their read-back.
 
 What is open: the three-lane build, a sizing option, misses its throughput
 bound by design (1,031 cycles a region against 690) and stands as an open
-row in `signoff/pending`. The released block has four lanes. Control
-mutants 90, 106 and 108 survive and change no port. No ATPG is run, so no
-fault coverage is claimed. Glitch power is not counted. The block has a
+row in `signoff/pending`. The released block has four lanes. Release 3.1
+starts detailed routing with global-route overflow (15,418 tracks, tightest
+113% in the center), because the vertical traffic through the center
+exceeds what any floorplan change within the outline freed (run 032), and
+two of its SRAM clock pins lead by 1.447 ns, 0.097 ns above the window of
+1.08 to 1.35 ns that the specification derives; both stand in
+`signoff/pending`, and sign-off's setup and hold are met. Power figures are
+estimates that price the SRAMs from their Liberty, and glitch power is not
+counted. Control mutants 90, 106 and 108 survive and change no port, and
+in release 3.1 mutants 26 (equivalent, undecided by the proof) and 103
+survive as well. No ATPG is run, so no fault coverage is claimed, and the
+gates' test enable stays `test_mode` (review row Q5). The block has a
 single level, so flat timing across a hierarchy does not apply. Release 2.0
-keeps 0.31 ns of setup margin, against 1.5 ns in 1.0, and its tightest
-routing lies in the 20 um between the west die edge and bank 6 (131% of
-what detailed routing fills, with no router violation); release 3.0 has the
-same tightest area at 135%. In release 3.0 six SRAM clock pins lead the
-registers by 0.90 to 0.97 ns, below the window of 1.08 to 1.35 ns that the
-specification derives, and their inputs' hold is met by hold buffers. Some
-figures of the specification's grade section still cite run 021 (review row
-F4).
+keeps 0.31 ns of setup margin and release 3.1 0.15 ns. Review row F4 is
+partly fixed: some figures of the grade section rest on no run record.
 
 ### RTL freeze
 
