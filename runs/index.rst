@@ -355,3 +355,13 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 703,256 (70.4%)
      - 033_lowpower_signoff.rst
+   * - 034
+     - 7687c09
+     - release run of 3.1, clean checkout (SIGNOFF PASS with ``--release`` for 1.0, 1.1, 2.0, 3.0 and 3.1)
+     - +0.152 (3.1)
+     - 0
+     - +0.085 (3.1)
+     - 15,418 tracks over, all with free tracks (3.1)
+     - 0 (DRC deck)
+     - 703,256 (70.4%, 3.1)
+     - 034_release_3_1.rst

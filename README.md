@@ -113,10 +113,10 @@ release runs (`runs/release_digests.txt`).
 
 ## Status
 
-Releases 1.0, 1.1, 2.0 and 3.0 are **signed off**. The figures below come
-from run 029, the release run of 3.0 from a clean checkout of `dc13b91`,
-and equal those of the recording runs 012 (1.0), 014 (1.1), 020 (2.0) and
-028 (3.0).
+Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are **signed off**. The figures below
+come from run 034, the release run of 3.1 from a clean checkout of
+`7687c09`, and equal those of the recording runs 012 (1.0), 014 (1.1), 020
+(2.0), 028 (3.0) and 033 (3.1), with the windowed power of run 030.
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 | 3.1 |
 |---|---|---|---|---|---|---|
@@ -185,7 +185,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0, 3.0 and 3.1 their placement, floorplan check, equivalence and early sign-off, release 3.1's patches with its lock, design and bench, and the period check. It took 12 minutes from a clean clone with an empty HOME at `4eb4d28` (23 passed, 1 open) |
 | `make place` | Synthesis, scan, floorplan, power grid, placement and reset trees |
 | `make fill` | Clock trees, routing, the ECO stage, finishing and the filled GDS |
-| `make signoff` | The four releases to their filled GDS, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log` and `build/signoff_fast.log`); `RELEASE=1` runs the release bars instead. It took 93 minutes, with at most 29,098 MB of memory in use, on a 48 GB machine with no swap file (run 029) |
+| `make signoff` | The five releases to their filled GDS, built side by side, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off or power runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log`, `build/signoff_fast.log` and `build/signoff_lowpower.log`); `RELEASE=1` runs the release bars instead. It took 146 minutes, with at most 29,329 MB of memory in use, on a 48 GB machine with no swap file (run 034) |
 | `make views` | The hand-off views of 1.0 in `build/views/` (GDS, netlists, SPEF, SDC, LEF, Liberty), and `make views-readback` reads them back |
 | `make spare-map` | The spare-cell map of 1.0 in `build/spare_map.csv` |
 | `make eco1` | Release 1.1: the patched sources, their synthesis, ECO 1 on the final 1.0 database, and its filled GDS |
