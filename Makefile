@@ -74,6 +74,29 @@ BENCH_PERIOD   := +period_ns=$(FAST_PERIOD)
 export CLK_CORE_PERIOD := $(FAST_PERIOD)
 endif
 
+# Release 4.0 is the derivative with 1,024-location memories at 8.70 ns on
+# an outline of its own: the sources of 3.1 with three more patches
+# (deep/deep.mk), whose file list the copy holds. Trials are variants named
+# deep_*.
+DEEP_SRC_DIR   := $(BUILD)/deep/src
+DEEP_MACROS    := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+SRAM_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+ifneq ($(filter deep%,$(VARIANT)),)
+SYNTH_DIR      := $(BUILD)/deep/synth
+RTL_FILES      := $(addprefix $(DEEP_SRC_DIR)/,$(shell cat $(DEEP_SRC_DIR)/rtl/files.f 2>/dev/null))
+BENCH_FILES    := $(addprefix $(DEEP_SRC_DIR)/,$(shell cat $(DEEP_SRC_DIR)/tb/files.f 2>/dev/null))
+EQUIV_DIR      := $(realpath $(BUILD))/$(VARIANT)/equivalence
+CHECKS         := $(BUILD)/$(VARIANT)/checks
+SIGNOFF_CONFIG := signoff/barbel_rfc_deep.toml
+SIGNOFF_OUT    := $(BUILD)/$(VARIANT)/signoff
+VIEWS          := $(abspath $(BUILD))/$(VARIANT)/views
+READBACK       := $(abspath $(BUILD))/$(VARIANT)/views_readback
+SPARE_MAP      := $(abspath $(BUILD))/$(VARIANT)/spare_map.csv
+PICTURE        := $(abspath $(BUILD))/$(VARIANT)/layout.png
+SRAM_MACROS    := $(DEEP_MACROS)
+endif
+export SRAM_MACROS
+
 .PHONY: all synth floorplan place check-floorplan check-floorplan-selftest clean
 .PHONY: cts clock-report clock-tree-report grt route eco finish timing-report fill density density-check picture layout
 all: place check-floorplan
@@ -82,6 +105,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
 include lowpower/lowpower.mk
+include deep/deep.mk
 include scripts/period.mk
 
 # ---------------------------------------------------------------------------
@@ -552,7 +576,7 @@ READBACK_THREADS  = $(or $(NUM_CORES),4)
 VIEW_TIMING       = $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/views_$(corner)_timing.txt)
 VIEW_KIT          = $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEW_SRAM_KIT     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-VIEW_SRAMS        = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+VIEW_SRAMS        = $(SRAM_MACROS)
 VIEW_SRAM_LEFS    = $(foreach sram,$(VIEW_SRAMS),$(VIEW_SRAM_KIT)/lef/$(sram).lef)
 VIEW_LIBS_slow    = $(VIEW_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $(foreach sram,$(VIEW_SRAMS),$(VIEW_SRAM_KIT)/lib/$(sram)_slow_1p08V_125C.lib)
@@ -769,3 +793,33 @@ lowpower-antenna-strict: lowpower
 doc/layout_lowpower.png: lowpower
 	$(LOWPOWER) picture
 	convert $(BUILD)/lowpower/layout.png -resize 800x -colors 64 $@
+
+# ---------------------------------------------------------------------------
+# Release 4.0, the derivative with 1,024-location memories
+# ---------------------------------------------------------------------------
+
+# The patched copy of deep-source comes first, since the variant's make
+# reads its file list.
+DEEP        = $(MAKE) --no-print-directory VARIANT=deep
+DEEP_CONFIG = signoff/barbel_rfc_deep.toml
+DEEP_FINAL  = $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/deep
+
+.PHONY: deep-synth deep-place deep deep-views deep-spare-map deep-function
+deep-synth: deep-source
+	$(DEEP) synth
+
+deep-place: deep-source
+	$(DEEP) place
+
+deep: deep-source
+	$(DEEP) fill
+
+deep-views: deep
+	$(DEEP) timing-report views views-readback
+
+deep-spare-map: deep
+	$(DEEP) spare-map
+
+# the patched testbench on the patched RTL
+deep-function: deep-source
+	$(SIGNOFF) run $(DEEP_CONFIG) --only lock,design,bench --out $(BUILD)/deep/signoff/function -j 8

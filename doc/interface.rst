@@ -735,3 +735,75 @@ outcomes where a STATUS read meets a change of the flag are listed below.
        until the next classification sets it
    * - ``ahb_hresetn`` alone
      - The flag is unchanged
+
+9 Release 4.0, 1,024 locations
+==============================
+
+Release 4.0 holds a region of 1,024 burst locations in deeper SRAMs and
+classifies it with four lanes, one location per cycle, at ``clk_core`` of
+8.70 ns. Every port, register and ordering rule is that of release 3.1
+(release 1.1's function with ``STATUS.REGION_FAIL``) apart from the
+differences listed below. Every rule of sections 2 to 8 that names location
+511, 512 locations or a 9-bit field reads with the release 4.0 value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 32 42
+
+   * - Item
+     - Releases 1.1 to 3.1
+     - Release 4.0
+   * - ``cap_addr``, ``vd_addr``
+     - 9 bits, locations 0 to 511
+     - 10 bits, locations 0 to 1,023
+   * - Verdicts of a region
+     - 512 in consecutive cycles, ``vd_last`` with location 511 after edge
+       ``T+518``
+     - 1,024 in consecutive cycles, location ``a`` after edge ``T+7+a``,
+       ``vd_last`` with location 1,023 after edge ``T+1030``
+   * - Last log write and end of busy (section 5.1)
+     - ``T+519``, a start at ``T+520`` is accepted
+     - ``T+1031``, a start at ``T+1032`` is accepted
+   * - Region, start edge to last verdict inclusive
+     - 519 cycles
+     - 1,031 cycles, against the specification's bound of
+       ``4096 / LANES + 8`` = 1,032
+   * - ``STATUS.REGION_FAIL`` setting edges (section 8.1)
+     - ``T+7`` to ``T+518``
+     - ``T+7`` to ``T+1030``
+   * - Clear
+     - 512 write cycles
+     - 1,024 write cycles
+   * - ``ID`` (0x0000)
+     - 0x5246_4301
+     - 0x5246_4401
+   * - ``GEOMETRY.COLUMN_BITS``
+     - 0 to 9, a write of 10 to 15 gets ERROR
+     - 0 to 10, a write of 11 to 15 gets ERROR
+   * - ``ROW_REPAIRn.ROW``
+     - bits 8:0
+     - bits 9:0
+   * - ``COL_REPAIRn.COLUMN``
+     - bits 8:0
+     - bits 9:0. ``DQ`` stays in bits 21:16
+   * - ``LOG_COUNT``
+     - bits 9:0, 0 to 512
+     - bits 10:0, 0 to 1,024
+   * - ``LOG``
+     - 0x1000 to 0x1FFC, 512 records, record ``i`` at ``0x1000 + 8i``
+     - 0x2000 to 0x3FFC, 1,024 records, record ``i`` at ``0x2000 + 8i``.
+       0x1000 to 0x1FFC is not decoded and gets ERROR
+   * - Log record, burst location
+     - bits 8:0
+     - bits 9:0. Verdicts and counts keep their bits
+   * - ``BIST_RESULTm``, first failing address
+     - bits 8:0
+     - bits 9:0
+   * - ``BIST_ELEMENTn.DOWN``
+     - 0: addresses 0 to 511, 1: 511 to 0
+     - 0: addresses 0 to 1,023, 1: 1,023 to 0
+
+A 1,024-record log holds a whole region, so the log still cannot overflow
+within one classification. The background word ``D(a)`` of section 3.8 uses
+the 10-bit address, so checkerboard and row stripe follow ``a[0]`` as
+before. The three-lane option of section 7 is not offered in release 4.0.

@@ -3,11 +3,13 @@
 # ---------------------------------------------------------------------------
 """Writes design.json for a patched copy of rtl/, model/ and tb/.
 
-python3 eco/source_design.py design.json COPY [PERIOD [PLUSARGS...]] > COPY/design.json
+python3 eco/source_design.py design.json COPY [PERIOD [PLUSARGS...]]
+        [--files FILE_LIST] [--macros NAME...] > COPY/design.json
 
 PERIOD, in ns, replaces the period and target of the first clock. Each
 PLUSARGS replaces the bench run whose plusargs it begins with, or else
-adds a run.
+adds a run. FILE_LIST, the copy's own rtl/files.f, replaces the design's
+files, and the names after --macros replace its macros.
 """
 
 import json
@@ -20,20 +22,41 @@ def moved(path, copy):
     return f"{copy}/{path}" if path.startswith(COPIED) else path
 
 
+def options(arguments):
+    plain, files, macros = [], None, None
+    while arguments:
+        argument = arguments.pop(0)
+        if argument == "--files":
+            files = arguments.pop(0)
+        elif argument == "--macros":
+            macros = []
+            while arguments and not arguments[0].startswith(("+", "--")):
+                macros.append(arguments.pop(0))
+        else:
+            plain.append(argument)
+    return plain, files, macros
+
+
 def main():
-    design_file, copy = sys.argv[1], sys.argv[2].rstrip("/")
+    arguments, file_list, macros = options(sys.argv[1:])
+    design_file, copy = arguments[0], arguments[1].rstrip("/")
     with open(design_file) as handle:
         design = json.load(handle)
 
     design["files"] = [moved(path, copy) for path in design["files"]]
     design["bench"]["files"] = [moved(path, copy) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"], copy)
-    if len(sys.argv) > 3:
-        period = float(sys.argv[3])
+    if file_list:
+        with open(file_list) as handle:
+            design["files"] = [moved(line.strip(), copy) for line in handle if line.strip()]
+    if macros:
+        design["macros"] = macros
+    if len(arguments) > 2:
+        period = float(arguments[2])
         design["clocks"][0]["period_ns"] = period
         design["clocks"][0]["target_ns"] = period
     runs = design["bench"]["plusargs"]
-    for extra in sys.argv[4:]:
+    for extra in arguments[3:]:
         matches = [i for i, run in enumerate(runs) if extra.startswith(run + " ")]
         if matches:
             runs[matches[0]] = extra

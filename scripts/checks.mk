@@ -22,10 +22,9 @@ BIST_NETLIST   = $(NETLIST_$(BIST_STAGE))
 PDK_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(PDK_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(PDK_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SRAM_MODELS := $(addprefix $(PDK_MODELS)/sg13g2_sram/verilog/, \
-               RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-               RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-               RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+SRAM_MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_MODELS  = $(addprefix $(PDK_MODELS)/sg13g2_sram/verilog/, \
+               $(addsuffix .v,$(SRAM_MACROS)) RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 SIM_DEFINES := FUNCTIONAL
 SIM_LIMIT   := 600
 
