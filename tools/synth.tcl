@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # synth.tcl    Synthesis of barbel_rfc with gatesyn
 # ---------------------------------------------------------------------------
-# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..   (LANES from the environment, default 4)
+# gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..   (LANES and SRAM_MACROS from the environment)
 
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
@@ -14,8 +14,11 @@ set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # ---------------------------------------------------------------------------
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $sram_lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+if {[info exists ::env(SRAM_MACROS)]} { set srams $::env(SRAM_MACROS) }
+foreach sram $srams {
+    read_liberty $sram_lib/${sram}_slow_1p08V_125C.lib
+}
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 

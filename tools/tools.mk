@@ -49,8 +49,7 @@ EQUIV_DIR ?= $(realpath $(BUILD))/flow/equivalence
 comma    := ,
 space    := $(subst ,, )
 CELL_LIB  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LIBS = $(foreach sram,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
 $(EQUIV_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.stamp
 	mkdir -p $(EQUIV_DIR)/in
