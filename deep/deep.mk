@@ -10,6 +10,8 @@ DEEP_SRC     ?= $(DEEP_DIR)/src
 DEEP_DESIGN  ?= $(DEEP_DIR)/design.json
 DEEP_PATCHES ?= deep/rtl.patch deep/model.patch deep/tb.patch
 DEEP_PERIOD  := 8.70
+DEEP_TESTS   := $(LOWPOWER_TESTS)
+DEEP_SECONDS := 40
 
 .PHONY: deep-source deep-source-selftest
 
@@ -24,8 +26,8 @@ deep-source:
 	mkdir -p $(DEEP_SRC)
 	rsync -rc --delete $(DEEP_SRC).new/ $(DEEP_SRC)/
 	rm -rf $(DEEP_SRC).new
-	python3 eco/source_design.py design.json $(DEEP_SRC) $(DEEP_PERIOD) $(LOWPOWER_TESTS) \
-	    --files $(DEEP_SRC)/rtl/files.f --macros $(DEEP_MACROS) > $(DEEP_DESIGN).new
+	python3 eco/source_design.py design.json $(DEEP_SRC) $(DEEP_PERIOD) $(DEEP_TESTS) \
+	    --files $(DEEP_SRC)/rtl/files.f --macros $(DEEP_MACROS) --seconds $(DEEP_SECONDS) > $(DEEP_DESIGN).new
 	cmp -s $(DEEP_DESIGN).new $(DEEP_DESIGN) || cp $(DEEP_DESIGN).new $(DEEP_DESIGN)
 	rm -f $(DEEP_DESIGN).new
 

@@ -4,12 +4,13 @@
 """Writes design.json for a patched copy of rtl/, model/ and tb/.
 
 python3 eco/source_design.py design.json COPY [PERIOD [PLUSARGS...]]
-        [--files FILE_LIST] [--macros NAME...] > COPY/design.json
+        [--files FILE_LIST] [--macros NAME...] [--seconds LIMIT] > COPY/design.json
 
 PERIOD, in ns, replaces the period and target of the first clock. Each
 PLUSARGS replaces the bench run whose plusargs it begins with, or else
 adds a run. FILE_LIST, the copy's own rtl/files.f, replaces the design's
-files, and the names after --macros replace its macros.
+files, the names after --macros replace its macros, and LIMIT replaces
+the time limit of each bench run, in seconds.
 """
 
 import json
@@ -23,22 +24,24 @@ def moved(path, copy):
 
 
 def options(arguments):
-    plain, files, macros = [], None, None
+    plain, files, macros, seconds = [], None, None, None
     while arguments:
         argument = arguments.pop(0)
         if argument == "--files":
             files = arguments.pop(0)
+        elif argument == "--seconds":
+            seconds = int(arguments.pop(0))
         elif argument == "--macros":
             macros = []
             while arguments and not arguments[0].startswith(("+", "--")):
                 macros.append(arguments.pop(0))
         else:
             plain.append(argument)
-    return plain, files, macros
+    return plain, files, macros, seconds
 
 
 def main():
-    arguments, file_list, macros = options(sys.argv[1:])
+    arguments, file_list, macros, seconds = options(sys.argv[1:])
     design_file, copy = arguments[0], arguments[1].rstrip("/")
     with open(design_file) as handle:
         design = json.load(handle)
@@ -51,6 +54,8 @@ def main():
             design["files"] = [moved(line.strip(), copy) for line in handle if line.strip()]
     if macros:
         design["macros"] = macros
+    if seconds:
+        design["bench"]["seconds"] = seconds
     if len(arguments) > 2:
         period = float(arguments[2])
         design["clocks"][0]["period_ns"] = period
