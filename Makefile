@@ -282,6 +282,13 @@ check-floorplan:
 	$(FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_7_check_floorplan \
 	    CHECK_DB=$(RESULTS)/3_place.odb
 
+# the worst read and input path of every SRAM pin group in the placement
+.PHONY: sram-paths
+sram-paths:
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/sram_paths.tcl) RUN_LOG_NAME_STEM=3_9_sram_paths \
+	    PATHS_DB=$(RESULTS)/3_place.odb PATHS_SDC=$(abspath constraints/layout.sdc) PATHS_STEM=3_sram_paths
+	cat $(REPORTS)/3_sram_paths.txt
+
 # the check must reject a placement with a capture port moved to the north edge
 check-floorplan-selftest:
 	$(FLOW) run RUN_SCRIPT=$(abspath tests/cases/misplaced_capture_pin.tcl) RUN_LOG_NAME_STEM=3_8_selftest \

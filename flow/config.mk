@@ -55,7 +55,10 @@ export DIE_AREA  = 0 0 2385 1590
 export CORE_AREA = 20 20 2365 1570
 
 # Bank 8 stands beside the center (center) or at the west core edge (west),
-# and channel C, between rows 3 and 4, has a height of its own.
+# and channel C, between rows 3 and 4, has a height of its own. Columns of
+# four rows put bank 8 at the north end of the center, against the east or
+# the west column (north_east, north_west).
+export FLOORPLAN_ROWS      = 5
 export FLOORPLAN_BANK8     = center
 export FLOORPLAN_CHANNEL_C = 120
 
@@ -119,7 +122,7 @@ endif
 # tree from buffers of size 4 and up, which cut its levels and insertion
 # delay. The period is set in the Makefile, which also gives it to
 # synthesis.
-ifneq ($(filter fast% lowpower%,$(FLOW_VARIANT)),)
+ifneq ($(filter fast% lowpower% deep%,$(FLOW_VARIANT)),)
 export REPAIR_CAPACITANCE_SCALE = 1.12 0.88
 export LAYER_PARASITICS_FILE    = $(FLOW_SCRIPTS)parasitics.tcl
 export SETUP_SLACK_MARGIN       = 0.2
@@ -147,11 +150,59 @@ endif
 # stands at the root, so that every SRAM clock pin can lead by the window of
 # 1.08 to 1.35 ns. Cells with setup slack are downsized on the global
 # routes, ahead of detailed routing.
-ifneq ($(filter lowpower%,$(FLOW_VARIANT)),)
+ifneq ($(filter lowpower% deep%,$(FLOW_VARIANT)),)
 export PLACE_MASK_BANKS         = 6
 export CLOCK_GATE_PLACE         = 1
 export SRAM_CLOCK_CHAIN_AT_ROOT = 1
 export SRAM_CLOCK_LEAD          = 1.1
 export SRAM_CLOCK_TREE_DELAY    = sg13g2_buf_8 sg13g2_buf_8
 export POWER_RECOVERY           = 100
+endif
+
+# ---------------------------------------------------------------------------
+# Release 4.0 (flow variant deep)
+# ---------------------------------------------------------------------------
+
+# The derivative with 1,024-location memories keeps 3.1's levers at 8.70 ns
+# on an outline of its own (specification, section 16). Bank 6's mask
+# registers stay where placement puts them. Trials are variants named
+# deep_*.
+ifneq ($(filter deep%,$(FLOW_VARIANT)),)
+DEEP_WIDE   = RM_IHPSG13_1P_1024x64_c2_bm_bist
+DEEP_NARROW = RM_IHPSG13_1P_1024x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(DEEP_WIDE).lef $(SRAM_VIEWS)/lef/$(DEEP_NARROW).lef
+export ADDITIONAL_GDS  = $(SRAM_VIEWS)/gds/$(DEEP_WIDE).gds $(SRAM_VIEWS)/gds/$(DEEP_NARROW).gds
+export SLOW_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(SRAM_VIEWS)/lib/$(DEEP_WIDE)_slow_1p08V_125C.lib \
+                         $(SRAM_VIEWS)/lib/$(DEEP_NARROW)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(SRAM_VIEWS)/lib/$(DEEP_WIDE)_fast_1p32V_m55C.lib \
+                         $(SRAM_VIEWS)/lib/$(DEEP_NARROW)_fast_1p32V_m55C.lib
+export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# Outline from the derivative's own synthesis, at 3:2 with the ring margin:
+#   cells                       536,448 um2 (32,669 cells, 5,899 flops)
+#   scan flops                  + 5,899 x 14.5 um2 = 85,536 um2
+#   SRAMs                       9 x 263,946 + 140,184 = 2,515,698 um2
+#   placed area                 3,137,682 um2
+#   core at 56%                 5,602,989 um2, taken as 2,900 x 1,933 um
+#   die                         2,940 x 1,973 um
+# Four macro rows a column leave channels A and B 284 um tall, and the
+# center 1,331 um wide.
+export DIE_AREA              = 0 0 2940 1973
+export CORE_AREA             = 20 20 2920 1953
+export FLOORPLAN_ROWS        = 4
+export FLOORPLAN_BANK8       = north_east
+export FLOORPLAN_UTILIZATION = 0.50 0.62
+export PLACE_DENSITY         = 0.55
+export PLACE_MASK_BANKS      =
+
+# The gather's crossbar settles under bank 8 in a column about 250 um wide,
+# whose wires overflow global routing by one or two tracks where placement
+# swells cells to the full routing capacity. Aimed at 90% of it, the
+# placer's cells swell before the routes fill.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+
+# lead window of 1.08 to 1.54 ns at 8.70 ns (specification, section 16)
+export SRAM_CLOCK_LEAD       = 1.2
 endif

@@ -42,10 +42,15 @@ set macro_height  [expr {[[[dict get $banks 0] getMaster] getHeight] / double($d
 # rows 3/4 leave channel C. Rows 1 and 2 turn their backs on each other and
 # are parted by the keep-out alone. A and B take what height is left.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set column_rows   $::env(FLOORPLAN_ROWS)
 set channel_c     $::env(FLOORPLAN_CHANNEL_C)
 set back_gap      [expr {2 * $halo_y}]
 set core_height   [expr {$core_top - $core_bottom}]
-set channel_ab    [expr {($core_height - 5 * $macro_height - $channel_c - $back_gap) / 2}]
+if {$column_rows == 4} {
+    set channel_ab [expr {($core_height - 4 * $macro_height - $back_gap) / 2}]
+} else {
+    set channel_ab [expr {($core_height - 5 * $macro_height - $channel_c - $back_gap) / 2}]
+}
 if {$channel_ab < 150.0} {
     error "floorplan: channels A and B would be only $channel_ab um tall"
 }
@@ -70,10 +75,18 @@ set inner_x [snap [expr {$core_left + $wide_width - $narrow_width}] $core_left $
 
 # Bank 8 beside the center leaves the corner west of it empty. At the west
 # core edge it opens the north end of the center under the north ports.
+# With four rows a column, bank 8 and the log stand in the center itself,
+# bank 8 against one column's keep-out at the north end and the log at the
+# south end, both with their pins towards the middle.
 switch $::env(FLOORPLAN_BANK8) {
     center  { set bank8_x $inner_x }
     west    { set bank8_x $west_x }
-    default { error "floorplan: FLOORPLAN_BANK8 is $::env(FLOORPLAN_BANK8), not center or west" }
+    north_east { set bank8_x [snap [expr {$east_x - 2 * $halo_x - $narrow_width}] $core_left $site_width] }
+    north_west { set bank8_x [snap [expr {$core_left + $wide_width + 2 * $halo_x}] $core_left $site_width] }
+    default    { error "floorplan: FLOORPLAN_BANK8 is $::env(FLOORPLAN_BANK8), not center, west, north_east or north_west" }
+}
+if {($column_rows == 4) != [string match north_* $::env(FLOORPLAN_BANK8)]} {
+    error "floorplan: FLOORPLAN_BANK8 north_east or north_west goes with four rows a column, and only with them"
 }
 
 # ---------------------------------------------------------------------------
@@ -88,10 +101,18 @@ for {set row 0} {$row < 4} {incr row} {
     place_macro -macro_name [[dict get $banks [expr {2 * $row + 1}]] getName] \
         -location [list $east_x $y] -orientation $orient -exact
 }
-place_macro -macro_name [[dict get $banks 8] getName] \
-    -location [list $bank8_x [lindex $row_bottom 4]] -orientation R0 -exact
-place_macro -macro_name [$log_sram getName] \
-    -location [list $east_x [lindex $row_bottom 4]] -orientation R0 -exact
+if {$column_rows == 4} {
+    set log_x [snap [expr {($core_left + $core_right - $wide_width) / 2}] $core_left $site_width]
+    place_macro -macro_name [[dict get $banks 8] getName] \
+        -location [list $bank8_x [lindex $row_bottom 3]] -orientation R0 -exact
+    place_macro -macro_name [$log_sram getName] \
+        -location [list $log_x [lindex $row_bottom 0]] -orientation MX -exact
+} else {
+    place_macro -macro_name [[dict get $banks 8] getName] \
+        -location [list $bank8_x [lindex $row_bottom 4]] -orientation R0 -exact
+    place_macro -macro_name [$log_sram getName] \
+        -location [list $east_x [lindex $row_bottom 4]] -orientation R0 -exact
+}
 
 # rows out of the keep-outs
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

@@ -37,12 +37,14 @@ proc port_bits {pattern} {
 # Channel mouths on the west column
 # ---------------------------------------------------------------------------
 
-# a channel runs between the top of one west macro and the bottom of the next
+# A channel runs between the top of one west macro and the bottom of the
+# next. The center macros of four-row columns straddle or pass the middle.
 set west_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     if {[$box xMin] / double($dbu) > ($die_left + $die_right) / 2} continue
+    if {$::env(FLOORPLAN_ROWS) == 4 && [$box xMax] / double($dbu) > ($die_left + $die_right) / 2} continue
     lappend west_boxes [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 set west_boxes [lsort -real -index 0 $west_boxes]
@@ -53,7 +55,10 @@ proc mouth {lower upper} {
 }
 set channel_a [mouth 0 1]
 set channel_b [mouth 2 3]
-set channel_c [mouth 3 4]
+set column_rows $::env(FLOORPLAN_ROWS)
+if {$column_rows == 5} {
+    set channel_c [mouth 3 4]
+}
 
 # ---------------------------------------------------------------------------
 # Capture port (west)
@@ -77,10 +82,13 @@ foreach bank {0 1 3 2} slot {0 1 2 3} {
     place_edge_pins [bank_bits $bank] west [expr {$from + $slot * $part}] [expr {$from + ($slot + 1) * $part}] $capture_layers
 }
 
-# the shared capture control sits in the middle of channel B
+# The shared capture control sits in the middle of channel B. With four
+# rows a column, bank 8's 32 bits take half a part at the top of channel B,
+# the side nearest bank 8.
 set control [concat cap_valid cap_ready [port_bits {cap_addr[*]}]]
 lassign $channel_b from to
-set part [expr {($to - $from - 12.0) / 4.0}]
+set parts [expr {$column_rows == 4 ? 4.5 : 4.0}]
+set part [expr {($to - $from - 12.0) / $parts}]
 set middle [expr {$from + 2 * $part}]
 foreach bank {4 5} slot {0 1} {
     place_edge_pins [bank_bits $bank] west [expr {$from + $slot * $part}] [expr {$from + ($slot + 1) * $part}] $capture_layers
@@ -90,8 +98,12 @@ foreach bank {7 6} slot {2 3} {
     place_edge_pins [bank_bits $bank] west [expr {$from + 12.0 + $slot * $part}] [expr {$from + 12.0 + ($slot + 1) * $part}] $capture_layers
 }
 
-lassign $channel_c from to
-place_edge_pins [bank_bits 8] west $from $to $capture_layers
+if {$column_rows == 4} {
+    place_edge_pins [bank_bits 8] west [expr {$from + 12.0 + 4 * $part}] $to $capture_layers
+} else {
+    lassign $channel_c from to
+    place_edge_pins [bank_bits 8] west $from $to $capture_layers
+}
 
 # ---------------------------------------------------------------------------
 # Verdict port (east)
@@ -107,7 +119,9 @@ place_edge_pins $verdict east [expr {$middle - 20.0}] [expr {$middle + 20.0}] {M
 # Clocks, resets, AHB-Lite and test (north)
 # ---------------------------------------------------------------------------
 
-# only the stretch between the two top macros is open to the north edge
+# Only the stretch between the two top macros is open to the north edge.
+# With four rows a column, bank 8 stands on the top row as well, and the
+# stretch is the wider one beside it.
 set top_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -115,8 +129,18 @@ foreach inst [$block getInsts] {
     lappend top_boxes [list [$box yMax] [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
 }
 set top_boxes [lsort -integer -decreasing -index 0 $top_boxes]
-set open_left  [tcl::mathfunc::min [lindex $top_boxes 0 2] [lindex $top_boxes 1 2]]
-set open_right [tcl::mathfunc::max [lindex $top_boxes 0 1] [lindex $top_boxes 1 1]]
+if {$column_rows == 4} {
+    set top_row [lsort -real -index 1 [lrange $top_boxes 0 2]]
+    set open_left  [lindex $top_row 0 2]
+    set open_right [lindex $top_row 1 1]
+    if {[lindex $top_row 2 1] - [lindex $top_row 1 2] > $open_right - $open_left} {
+        set open_left  [lindex $top_row 1 2]
+        set open_right [lindex $top_row 2 1]
+    }
+} else {
+    set open_left  [tcl::mathfunc::min [lindex $top_boxes 0 2] [lindex $top_boxes 1 2]]
+    set open_right [tcl::mathfunc::max [lindex $top_boxes 0 1] [lindex $top_boxes 1 1]]
+}
 set open_left  [expr {$open_left + 30.0}]
 set open_right [expr {$open_right - 30.0}]
 

@@ -25,7 +25,28 @@ foreach entry $::sram_clock_pins {
     lassign [$iterm getAvgXY] found x y
     lappend pins [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
 }
+# With four rows a column, bank 8 and the log stand in the center, and the
+# pins of each form a group of their own.
 set groups {}
+if {$::env(FLOORPLAN_ROWS) == 4} {
+    set column_edge [expr {[$core xMin] / double($dbu) + 100.0}]
+    set column_edge_east [expr {[$core xMax] / double($dbu) - 100.0}]
+    set center_macros [lsort -unique [lmap pin $pins {
+        set box [[[lindex $pin 2] getInst] getBBox]
+        if {[$box xMin] / double($dbu) < $column_edge || [$box xMax] / double($dbu) > $column_edge_east} continue
+        [[lindex $pin 2] getInst] getName
+    }]]
+    foreach name $center_macros {
+        lappend groups [lmap pin $pins {
+            if {[[[lindex $pin 2] getInst] getName] ne $name} continue
+            set pin
+        }]
+    }
+    set pins [lmap pin $pins {
+        if {[[[lindex $pin 2] getInst] getName] in $center_macros} continue
+        set pin
+    }]
+}
 foreach side {west east} {
     set column [lmap pin $pins {
         if {($side eq "west") != ([lindex $pin 0] < $middle)} continue

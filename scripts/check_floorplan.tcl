@@ -31,6 +31,8 @@ set chain_count       16
 set read_reach        100.0
 set spare_reach       200.0
 set row_orientation   {MX R0 MX R0 R0}
+set column_rows       $::env(FLOORPLAN_ROWS)
+set north_opening     550.0
 
 # ---------------------------------------------------------------------------
 # Macros by row and column
@@ -53,9 +55,38 @@ if {[dict size $banks] != 10} {
     fail "macros: found [dict size $banks] of ten SRAMs"
 }
 
-# row and column of each SRAM
+# Row and column of each SRAM. With four rows a column, bank 8 stands at
+# the north end of the center and the log at its south end, each facing
+# the middle, and at least 550 um of the north edge stays open beside
+# bank 8.
 set row_of {0 0 1 0 2 1 3 1 4 2 5 2 6 3 7 3 8 4 log 4}
 set west_of {0 1 1 0 2 1 3 0 4 1 5 0 6 1 7 0 8 1 log 0}
+if {$column_rows == 4} {
+    set west_right [[[dict get $banks 0] getBBox] xMax]
+    set east_left  [[[dict get $banks 1] getBBox] xMin]
+    foreach bank {8 log} orient {R0 MX} edge {top bottom} {
+        set inst [dict get $banks $bank]
+        set box  [$inst getBBox]
+        if {[$inst getOrient] ne $orient} {
+            fail "macros: bank $bank is [$inst getOrient], the center wants $orient"
+        }
+        if {[$box xMin] - $halo_x * $dbu < $west_right + $halo_x * $dbu || [$box xMax] + $halo_x * $dbu > $east_left - $halo_x * $dbu} {
+            fail "macros: bank $bank is not inside the center"
+        }
+        set at_edge [expr {$edge eq "top" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+        if {[um $at_edge] > 4.0} {
+            fail "macros: bank $bank is [format %.1f [um $at_edge]] um from the core's $edge edge"
+        }
+        dict unset banks $bank
+        dict set center $bank $inst
+    }
+    set bank8_box [[dict get $center 8] getBBox]
+    set opening [um [expr {max([$bank8_box xMin] - $west_right, $east_left - [$bank8_box xMax]) - 2 * $halo_x * $dbu}]]
+    if {$opening < $north_opening} {
+        fail [format "macros: the north edge is open over %.0f um of the center, not %.0f" $opening $north_opening]
+    }
+    puts [format "macros: bank 8 and the log in the center, %.0f um of the north edge open" $opening]
+}
 set row_bottom {}
 dict for {bank inst} $banks {
     set row [dict get $row_of $bank]
@@ -74,7 +105,7 @@ dict for {row bottoms} $row_bottom {
         fail "macros: row $row is not level"
     }
 }
-for {set row 1} {$row < 5} {incr row} {
+for {set row 1} {$row < $column_rows} {incr row} {
     if {[lindex [dict get $row_bottom $row] 0] <= [lindex [dict get $row_bottom [expr {$row - 1}]] 0]} {
         fail "macros: row $row is not above row [expr {$row - 1}]"
     }
@@ -84,6 +115,9 @@ for {set row 1} {$row < 5} {incr row} {
 # Keep-outs and utilization
 # ---------------------------------------------------------------------------
 
+if {$column_rows == 4} {
+    set banks [dict merge $banks $center]
+}
 set keepouts [lmap inst [dict values $banks] {
     set box [$inst getBBox]
     list [expr {[$box xMin] - $halo_x * $dbu}] [expr {[$box yMin] - $halo_y * $dbu}] \
@@ -145,12 +179,14 @@ proc port_place {bterm} {
     return {unplaced {} 0}
 }
 
-# a bank's channel lies between the two west macros that face it
-set west_rows [lsort -integer [lmap bank {0 2 4 6 8} {[[dict get $banks $bank] getBBox] yMin}]]
-set west_tops [lsort -integer [lmap bank {0 2 4 6 8} {[[dict get $banks $bank] getBBox] yMax}]]
+# A bank's channel lies between the two west macros that face it. Bank 8's
+# ports take channel C, or channel B where the columns have four rows.
+set west_column [expr {$column_rows == 4 ? {0 2 4 6} : {0 2 4 6 8}}]
+set west_rows [lsort -integer [lmap bank $west_column {[[dict get $banks $bank] getBBox] yMin}]]
+set west_tops [lsort -integer [lmap bank $west_column {[[dict get $banks $bank] getBBox] yMax}]]
 proc channel_of {bank} {
-    upvar #0 west_rows bottoms west_tops tops
-    set pair [expr {$bank == 8 ? {3 4} : $bank < 4 ? {0 1} : {2 3}}]
+    upvar #0 west_rows bottoms west_tops tops column_rows column_rows
+    set pair [expr {$bank == 8 && $column_rows == 5 ? {3 4} : $bank < 4 ? {0 1} : {2 3}}]
     list [lindex $tops [lindex $pair 0]] [lindex $bottoms [lindex $pair 1]]
 }
 
