@@ -94,6 +94,7 @@ READBACK       := $(abspath $(BUILD))/$(VARIANT)/views_readback
 SPARE_MAP      := $(abspath $(BUILD))/$(VARIANT)/spare_map.csv
 PICTURE        := $(abspath $(BUILD))/$(VARIANT)/layout.png
 SRAM_MACROS    := $(DEEP_MACROS)
+POWER_BENCH    := $(BUILD)/deep/design.json
 endif
 export SRAM_MACROS
 
@@ -342,14 +343,19 @@ ci:
 	    "compact-early=$(COMPACT) signoff-early" \
 	    "fast-place=$(MAKE) --no-print-directory fast-place" \
 	    "fast-check-floorplan=$(FAST) check-floorplan check-floorplan-selftest" \
-	    "check-period=$(MAKE) --no-print-directory eco-synth lowpower-synth check-period check-period-selftest" \
+	    "check-period=$(MAKE) --no-print-directory eco-synth lowpower-synth deep-synth check-period check-period-selftest" \
 	    "fast-equivalence=$(FAST) equivalence" \
 	    "fast-early=$(FAST) signoff-early" \
 	    "lowpower-function=$(MAKE) --no-print-directory lowpower-function lowpower-source-selftest" \
 	    "lowpower-place=$(MAKE) --no-print-directory lowpower-place" \
 	    "lowpower-check-floorplan=$(LOWPOWER) check-floorplan check-floorplan-selftest" \
 	    "lowpower-equivalence=$(LOWPOWER) equivalence" \
-	    "lowpower-early=$(LOWPOWER) signoff-early"
+	    "lowpower-early=$(LOWPOWER) signoff-early" \
+	    "deep-function=$(MAKE) --no-print-directory deep-function deep-source-selftest" \
+	    "deep-place=$(MAKE) --no-print-directory deep-place" \
+	    "deep-check-floorplan=$(DEEP) check-floorplan check-floorplan-selftest" \
+	    "deep-equivalence=$(DEEP) equivalence" \
+	    "deep-early=$(DEEP) signoff-early"
 
 # ---------------------------------------------------------------------------
 # Layout picture
@@ -388,11 +394,12 @@ POWER_DIR       = $(SIGNOFF_OUT)/power_windows
 POWER_FLAGS    ?=
 POWER_SIGNOFF   = { $(SIGNOFF) run $(POWER_DIR)/cfg/$(1).toml --only $(2) --out $(POWER_DIR)/$(1) -j 4 $(POWER_FLAGS) \
                     > $(POWER_DIR)/$(1).log 2>&1; echo "$(1): $$(tail -n 1 $(POWER_DIR)/$(1).log | cut -d" " -f1-3)"; }
+POWER_BENCH    ?= $(LOWPOWER_DESIGN)
 POWER_PROGRAMS  = $(shell awk -F, '$$1 ~ /^march_/ {print $$1}' $(POWER_DIR)/windows.csv 2>/dev/null)
 
 .PHONY: power-windows-probe power-workloads power-workloads-selftest
 power-windows-probe:
-	test -f $(LOWPOWER_DESIGN) || { echo "power-windows: $(LOWPOWER_DESIGN) not found, make lowpower-source first"; exit 1; }
+	test -f $(POWER_BENCH) || { echo "power-windows: $(POWER_BENCH) not found, make its patched sources first"; exit 1; }
 	rm -rf $(POWER_DIR)
 	mkdir -p $(POWER_DIR)
 	for test in workload march; do \
@@ -402,7 +409,7 @@ power-windows-probe:
 	    grep -qx 'BENCH PASS' $(POWER_DIR)/probe_$$test.log \
 	        || { echo "power-windows: probe run $$test failed"; exit 1; }; \
 	done
-	python3 scripts/power_windows.py bench-design $(SIGNOFF_CONFIG) $(LOWPOWER_DESIGN) $(POWER_DIR)/bench_design.json
+	python3 scripts/power_windows.py bench-design $(SIGNOFF_CONFIG) $(POWER_BENCH) $(POWER_DIR)/bench_design.json
 	python3 scripts/power_windows.py configs $(SIGNOFF_CONFIG) $(POWER_DIR)/probe_workload.log \
 	    $(POWER_DIR)/probe_march.log $(POWER_DIR)/bench_design.json $(POWER_DIR)
 
@@ -451,19 +458,20 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_SLOTS ?= 2
 SLOT           = scripts/run_slot.sh $(abspath $(BUILD))/signoff_slots $(SIGNOFF_SLOTS)
 CHAIN          = $(MAKE) --no-print-directory SIGNOFF_JOBS=5
-CHAINS         = base eco1 compact fast lowpower
+CHAINS         = base eco1 compact fast lowpower deep
 CHAIN_LOGS     = $(foreach chain,$(CHAINS),$(BUILD)/signoff_$(chain).log)
 
 .PHONY: signoff signoff-base signoff-layouts
 signoff-layouts:
-	$(MAKE) --no-print-directory eco-source fast-source lowpower-source
+	$(MAKE) --no-print-directory eco-source fast-source lowpower-source deep-source
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL_FILES)"
 	{ $(MAKE) --no-print-directory fill && $(MAKE) --no-print-directory eco-fill; } \
 	    > $(BUILD)/layout_base.log 2>&1 & base=$$!; \
 	$(COMPACT) fill > $(BUILD)/layout_compact.log 2>&1 & compact=$$!; \
 	$(FAST) fill > $(BUILD)/layout_fast.log 2>&1 & fast=$$!; \
 	$(LOWPOWER) fill > $(BUILD)/layout_lowpower.log 2>&1 & lowpower=$$!; \
-	status=0; for pid in $$base $$compact $$fast $$lowpower; do wait $$pid || status=1; done; \
+	$(DEEP) fill > $(BUILD)/layout_deep.log 2>&1 & deep=$$!; \
+	status=0; for pid in $$base $$compact $$fast $$lowpower $$deep; do wait $$pid || status=1; done; \
 	[ $$status -eq 0 ] || tail -n 5 $(BUILD)/layout_*.log; exit $$status
 
 signoff:
@@ -718,7 +726,7 @@ fast-spare-map: fast
 signoff-fast:
 	scripts/ci_steps.sh \
 	    "signoff-fast=$(SLOT) $(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/fast/signoff/barbel_rfc_fast -j $(SIGNOFF_JOBS)" \
-	    "check-period=$(MAKE) --no-print-directory eco-synth lowpower-source check-period check-period-selftest" \
+	    "check-period=$(MAKE) --no-print-directory eco-synth lowpower-source deep-synth check-period check-period-selftest" \
 	    "fast-check-floorplan=$(FAST) check-floorplan check-floorplan-selftest" \
 	    "fast-check-scan=$(FAST) check-scan SCAN_STAGE=final check-scan-selftest" \
 	    "fast-check-reset-x=$(FAST) check-reset-x RESET_X_FILES=$(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc/fast/6_final.v" \
@@ -830,3 +838,32 @@ deep-spare-map: deep
 # the patched testbench on the patched RTL
 deep-function: deep-source
 	$(SIGNOFF) run $(DEEP_CONFIG) --only lock,design,bench --out $(BUILD)/deep/signoff/function -j 8
+
+# The own checks of 3.1 on the derivative's layout and netlist. Sign-off
+# runs from here, outside the variant's make.
+.PHONY: signoff-deep deep-antenna-strict
+signoff-deep:
+	scripts/ci_steps.sh \
+	    "signoff-deep=$(SLOT) $(SIGNOFF) run $(DEEP_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/deep/signoff/barbel_rfc_deep -j $(SIGNOFF_JOBS)" \
+	    "deep-check-floorplan=$(DEEP) check-floorplan check-floorplan-selftest" \
+	    "deep-sram-paths=$(DEEP) sram-paths" \
+	    "deep-check-scan=$(DEEP) check-scan SCAN_STAGE=final check-scan-selftest" \
+	    "deep-check-reset-x=$(DEEP) check-reset-x RESET_X_FILES=$(DEEP_FINAL)/6_final.v" \
+	    "deep-check-bist-netlist=$(DEEP) check-bist-netlist BIST_STAGE=final check-bist-netlist-selftest" \
+	    "deep-power-workloads=$(SLOT) $(DEEP) power-workloads power-workloads-selftest" \
+	    "deep-density=$(DEEP) density-check" \
+	    "deep-reports=$(DEEP) timing-report clock-report picture" \
+	    "deep-spare-map=$(DEEP) spare-map spare-map-selftest" \
+	    "deep-views=$(DEEP) views views-readback" \
+	    "deep-antenna-strict=$(MAKE) --no-print-directory deep-antenna-strict"
+
+# the kit's stricter antenna deck on the release's filled GDS
+deep-antenna-strict: deep
+	$(MAKE) --no-print-directory antenna-strict antenna-strict-selftest \
+	    ECO_FILLED=$(DEEP_FINAL)/6_final_filled.gds \
+	    ANTENNA_DIR=$(abspath $(BUILD))/deep/antenna_strict
+
+# the picture of release 4.0
+doc/layout_deep.png: deep
+	$(DEEP) picture
+	convert $(BUILD)/deep/layout.png -resize 800x -colors 64 $@

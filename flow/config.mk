@@ -199,9 +199,9 @@ export PLACE_MASK_BANKS      =
 
 # The gather's crossbar settles under bank 8 in a column about 250 um wide,
 # whose wires overflow global routing by one or two tracks where placement
-# swells cells to the full routing capacity. Aimed at 90% of it, the
-# placer's cells swell before the routes fill.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# swells cells only up to the full routing capacity. Aimed at 70% of it,
+# the placer swells the crossbar's cells before its routes fill.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7
 
 # lead window of 1.08 to 1.54 ns at 8.70 ns (specification, section 16)
 export SRAM_CLOCK_LEAD       = 1.2

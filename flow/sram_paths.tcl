@@ -67,7 +67,8 @@ proc summary {path} {
 # ---------------------------------------------------------------------------
 
 # Reads: the worst path from each macro's DOUT pins to its first register.
-# Inputs: the worst path into each functional input group. Clocks are
+# Inputs: the worst path into each functional input group, and into A_BM
+# from the capture mask registers as well (A_BM*). Clocks are
 # ideal, so a read gains the SRAM clock lead at layout and an input loses
 # it.
 set report [open $::env(REPORTS_DIR)/$::env(PATHS_STEM).txt w]
@@ -76,7 +77,7 @@ set count 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![[$inst getMaster] isBlock]} continue
     set macro [$inst getName]
-    foreach {group direction} {A_DOUT out A_DIN in A_BM in A_ADDR in A_MEN in A_WEN in A_REN in} {
+    foreach {group direction} {A_DOUT out A_DIN in A_BM in A_BM capture A_ADDR in A_MEN in A_WEN in A_REN in} {
         set pins [get_pins -quiet "$macro/${group}*"]
         # pins held by tie cells carry no path
         set pins [lmap pin $pins {
@@ -93,6 +94,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         if {![llength $pins]} continue
         if {$direction eq "out"} {
             set paths [find_timing_paths -path_delay max -scenes slow -through $pins -group_path_count 1]
+        } elseif {$direction eq "capture"} {
+            set masks [get_cells -quiet u_capture.wr_mask_q*]
+            set paths [find_timing_paths -path_delay max -scenes slow -from $masks -to $pins -group_path_count 1]
         } else {
             set paths [find_timing_paths -path_delay max -scenes slow -to $pins -group_path_count 1]
         }
@@ -100,8 +104,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
             error "sram paths: no timed path $direction $macro/$group"
         }
         lassign [summary [lindex $paths 0]] start end arrival slack buffers cells span
+        set label [expr {$direction eq "capture" ? "$group*" : $group}]
         puts $report [format "%-34s %-8s %8.3f %8.3f %4d %8.0f  %s -> %s: %s" \
-                          [regsub {\.u_macro$} [string map {\\ {}} $macro] {}] $group $arrival $slack $buffers $span \
+                          [regsub {\.u_macro$} [string map {\\ {}} $macro] {}] $label $arrival $slack $buffers $span \
                           [string map {\\ {}} $start] [string map {\\ {}} $end] [expr {$cells eq "" ? "none" : $cells}]]
         incr count
     }

@@ -21,7 +21,8 @@ REQUIRED_MODES = ("func", "mbist", "shift")
 CORNER = "slow_1p08V_125C"
 SRAM_LIBRARY = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_{}_c2_bm_bist_slow_1p08V_125C.lib"
 LIBERTY = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-           SRAM_LIBRARY.format("512x64"), SRAM_LIBRARY.format("512x32")]
+           SRAM_LIBRARY.format("512x64"), SRAM_LIBRARY.format("512x32"),
+           SRAM_LIBRARY.format("1024x64"), SRAM_LIBRARY.format("1024x32")]
 INHERITED = {"CLK_CORE_PERIOD", "SIGNOFF_MODE", "SIGNOFF_CORNER", "SIGNOFF_ROLE"}
 
 

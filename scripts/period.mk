@@ -6,7 +6,7 @@ BUILD          ?= build
 CHECKS         ?= $(BUILD)/checks
 PERIOD_CONFIGS := signoff/barbel_rfc.toml signoff/barbel_rfc_eco1.toml \
                   signoff/barbel_rfc_compact.toml signoff/barbel_rfc_fast.toml \
-                  signoff/barbel_rfc_lowpower.toml
+                  signoff/barbel_rfc_lowpower.toml signoff/barbel_rfc_deep.toml
 PERIOD_CASE    := tests/cases/period_mbist_left.toml
 PERIOD_LOG     := $(CHECKS)/period_selftest/period.log
 
