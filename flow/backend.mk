@@ -29,6 +29,13 @@ export SRAM_CLOCK_STAGE_SEARCH = 0
 export SRAM_CLOCK_CHAIN_AT_ROOT = 0
 export SRAM_CLOCK_TREE_DELAY    =
 
+# largest height, in um, of the pins that one SRAM clock chain drives
+export SRAM_CLOCK_GROUP_SPAN    = 250
+
+# With KEEP_PORT_BUFFERS the buffer beside each port is held through the
+# repairs after the tree, which otherwise remove it as a cell of its path.
+export KEEP_PORT_BUFFERS        = 0
+
 # ---------------------------------------------------------------------------
 # Repair after the tree
 # ---------------------------------------------------------------------------

@@ -203,6 +203,11 @@ export PLACE_MASK_BANKS      =
 # the placer swells the crossbar's cells before its routes fill.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7
 
-# lead window of 1.08 to 1.54 ns at 8.70 ns (specification, section 16)
+# Lead window of 1.08 to 1.54 ns at 8.70 ns (specification, section 16).
+# Channels of 284 um part the pins that face each other by more than the
+# 250 um of the earlier outlines, and the root buffer drives one chain a
+# group, at most eight.
 export SRAM_CLOCK_LEAD       = 1.2
+export SRAM_CLOCK_GROUP_SPAN = 320
+export KEEP_PORT_BUFFERS     = 1
 endif

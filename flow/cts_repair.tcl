@@ -16,6 +16,31 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Sign-off wants a buffer between every port and the logic. Placement's
+# repair builds such buffers anew, and the repair below may then remove one
+# as a cell of its path, so with KEEP_PORT_BUFFERS each stays untouched.
+if {$::env(KEEP_PORT_BUFFERS)} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+                $inst setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    puts "port buffers: $kept held through the repairs"
+}
+
+# ---------------------------------------------------------------------------
 # Setup at slow, hold at fast
 # ---------------------------------------------------------------------------
 

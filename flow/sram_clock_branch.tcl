@@ -15,8 +15,8 @@ set core  [$block getCoreArea]
 # ---------------------------------------------------------------------------
 
 # The pins of the two SRAMs that face each other across a channel form one
-# group on each side of the center. Each group gets one leaf buffer midway
-# between its pins.
+# group on each side of the center, pins at most SRAM_CLOCK_GROUP_SPAN
+# apart. Each group gets one leaf buffer midway between its pins.
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set pins {}
 foreach entry $::sram_clock_pins {
@@ -54,7 +54,7 @@ foreach side {west east} {
     }]
     set group {}
     foreach pin [lsort -real -index 1 $column] {
-        if {[llength $group] && [lindex $pin 1] - [lindex $group 0 1] > 250.0} {
+        if {[llength $group] && [lindex $pin 1] - [lindex $group 0 1] > $::env(SRAM_CLOCK_GROUP_SPAN)} {
             lappend groups $group
             set group {}
         }

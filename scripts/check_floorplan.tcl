@@ -74,7 +74,7 @@ if {$column_rows == 4} {
             fail "macros: bank $bank is not inside the center"
         }
         set at_edge [expr {$edge eq "top" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
-        if {[um $at_edge] > 4.0} {
+        if {[um $at_edge] > $halo_y} {
             fail "macros: bank $bank is [format %.1f [um $at_edge]] um from the core's $edge edge"
         }
         dict unset banks $bank

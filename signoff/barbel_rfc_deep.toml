@@ -108,3 +108,22 @@ reason = "held from before the request rises until the acknowledge returns; the 
 scheme = "qualified"
 from   = ["u_regs.read_data_q", "u_regs.error_q"]
 reason = "held from before the acknowledge rises until the request falls; the AHB side loads them after its acknowledge synchronizer"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The peak window: the March program of the highest power, without the
+# host's reprogramming around it. make power-workloads finds it and judges
+# every window. The ten feed points are the chip's straps, five per rail on
+# the north and south edges of the derivative's outline (flow/power_taps.tcl
+# writes the same list).
+[power]
+mode        = "func"
+workload    = "test=march"
+from_ns     = 84542.250
+to_ns       = 191500.050
+sources.VDD = [["TopMetal2", 150.29, 1964.48], ["TopMetal2", 1323.37, 1964.48], ["TopMetal2", 2496.44, 1964.48],
+               ["TopMetal2", 736.83, 8.68], ["TopMetal2", 1909.90, 8.68]]
+sources.VSS = [["TopMetal2", 1032.20, 1957.48], ["TopMetal2", 2199.67, 1957.48],
+               ["TopMetal2", 448.46, 15.68], ["TopMetal2", 1615.93, 15.68], ["TopMetal2", 2783.41, 15.68]]
