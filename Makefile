@@ -108,6 +108,7 @@ include eco/eco.mk
 include lowpower/lowpower.mk
 include deep/deep.mk
 include scripts/period.mk
+include scripts/figures.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis

@@ -365,17 +365,16 @@ named by their plusargs (tb/README.rst).
        hold-buffer split) were cited to run 021, whose record does not hold
        them. Re-timed on that database they differ by up to 0.09 ns
      - low
-     - Partly fixed. Every figure of section 14 that cites a run now cites
-       one whose record holds it: the address and mask misses (0.887 and
-       0.136 ns) run 022, the port slacks run 026's re-timing, release 2.0's
-       routed wire (5,245,260 um) runs 020 and 021, and its tree mean, SRAM
-       leads and hold buffers run 028, which lists them beside release 3.0.
-       Figures that no run record holds are marked so. Open: those figures,
-       among them the tree means of 2.035 and 0.834 ns on which the hold
-       bound of section 14.3 rests, and which run 026 re-timed at 1.981 and
-       0.773 ns
-     - Runs 022, 026 and 028. A run that re-times releases 1.0 and 2.0 and
-       records the marked figures would close it
+     - Closed. Run 035 timed the release databases of 1.0, 2.0 and 3.0 one
+       corner in each session and holds every figure of section 14 that no
+       run record held, among them the tree means of 2.035 and 0.834 ns,
+       which equal sign-off's. The port slacks are its own, and run 026's
+       re-timing is no longer cited. The trial figures of run 026 gave way
+       to release 3.0's. The shortest input path moved to 0.18 ns, which
+       puts the window's lower edge at 1.10 ns, and the longest mask path
+       to 7.08 ns
+     - Run 035 (``make grade-figures``), with runs 022 and 028 for the
+       figures they hold
    * - F5
      - The input budgets were worked at the 1.0 ns aim, while the routed
        leads reach 1.30 ns and the window 1.35 ns, where every budget is

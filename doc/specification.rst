@@ -843,9 +843,10 @@ Release 3.0 is a speed grade of release 2.0. It carries the function of
 release 1.1 on the compact outline of section 13 with ``clk_core`` at
 7.50 ns (133 MHz) at the slow corner (1.08 V, 125 C) in place of 8.70 ns.
 The sources are those of section 13.1, synthesized and laid out at the new
-period. Releases 1.0, 1.1 and 2.0 stay as they are. Figures read from the
-databases of releases 1.0 and 2.0 that no run record holds are marked "no
-run record" below.
+period. Releases 1.0, 1.1 and 2.0 stay as they are. The figures below that
+are read from the release databases of releases 1.0, 2.0 and 3.0 were
+measured in run 035, which times one corner in each session, on the sign-off
+corner's parasitics unless the flow's extraction is named.
 
 14.1 Grade and what stays
 -------------------------
@@ -884,16 +885,16 @@ clocks is 60 ns (1.74 us at 8.70 ns). A region then takes
 14.2 SRAM read and input budgets
 --------------------------------
 
-The SRAM read sets the grade. In the routed release 1.0 (no run record) the
-clock pin of the log SRAM is reached at 0.89 ns at slow and its output
-changes at 7.71 ns, which is 6.82 ns of clock-to-output with on-chip
-variation. The host data register that takes the read is clocked at 1.60 ns
-and has 0.34 ns of setup. Logic and wire after the SRAM output therefore get
-``7.50 + 1.60 - 0.26 - 0.34 - 7.71 = 0.79`` ns at 7.50 ns, of which the
-release 1.0 path uses 0.59 ns, and -0.04 ns at 6.67 ns (150 MHz). At 150 MHz
-the log read cannot be met with that lead of the SRAM clock, and section
-14.3 shows that no other lead meets both the reads and the enables, which is
-why the grade is 133 MHz.
+The SRAM read sets the grade. In the routed release 1.0, on the flow's
+extraction (run 035), the clock pin of the log SRAM is reached at 0.89 ns at
+slow and its output changes at 7.71 ns, which is 6.82 ns of clock-to-output
+with on-chip variation. The host data register that takes the read is
+clocked at 1.60 ns and has 0.34 ns of setup. Logic and wire after the SRAM
+output therefore get ``7.50 + 1.60 - 0.26 - 0.34 - 7.71 = 0.79`` ns at
+7.50 ns, of which the release 1.0 path uses 0.57 ns, and -0.04 ns at 6.67 ns
+(150 MHz). At 150 MHz the log read cannot be met with that lead of the SRAM
+clock, and section 14.3 shows that no other lead meets both the reads and
+the enables, which is why the grade is 133 MHz.
 
 The checks of the SRAM Liberty files of the kit are listed below against
 ``A_CLK``, with their signs. Setup is given at slow and hold at fast, over
@@ -954,7 +955,7 @@ budgets at the lead's aim of 1.0 ns are listed below.
 The longest enable path of release 2.0 takes 4.76 ns. Its longest address
 path, from the capture valid register north of the center to bank 3, takes
 7.71 ns over about 2 mm of wire, and its longest mask path, from the bank
-write enable register to bank 3, 7.01 ns (no run record). Timed at 7.50 ns
+write enable register to bank 3, 7.08 ns (run 035). Timed at 7.50 ns
 on the layout and sign-off parasitics of run 021, the paths from these two
 registers to the SRAMs miss by 0.887 ns and 0.136 ns at worst (run 022).
 Both are wire with little logic, so they are closed by buffering in the layout
@@ -966,16 +967,17 @@ of the grade and not by a shorter lead.
 The SRAM clock pins are clocked ahead of the register tree's mean arrival,
 so that the functional inputs meet hold at fast with few delay cells, and
 the reads gain the same time. The BIST inputs have the same hold checks on
-shorter paths, and a few hold buffers on them are expected (3 in the
-layout of run 026, no run record). The lead is counted at slow on the
-routed layout, from the register tree's mean arrival to each SRAM clock
-pin. Releases 1.0 and 2.0 aim at 0.8 ns, and their routed leads lie
-between 0.96 and 1.03 ns (no run record) and between 0.83 and 1.12 ns (run
-028, beside release 3.0). Below, ``R`` and ``S`` are the clock arrivals of
-a register and of an SRAM, ``t_cq + d`` is an input path from the
-register's clock pin to the SRAM pin, and ``d + su`` is the wire, logic and
-register setup of a read after the SRAM output. The three checks that bound
-the lead are listed below.
+shorter paths, and a few hold buffers on them are expected (7 in release
+3.0, run 035). The lead is counted at slow on the routed layout, from the
+register tree's mean arrival to each SRAM clock pin. Releases 1.0 and 2.0
+aim at 0.8 ns, and on the flow's extraction their routed leads lie between
+0.88 and 1.00 ns and between 0.92 and 1.07 ns (run 035). The flow's own
+clock report of release 2.0 gives 0.83 to 1.12 ns (run 028, beside release
+3.0). Below, ``R`` and ``S`` are the clock arrivals of a register and of an
+SRAM, ``t_cq + d`` is an input path from the register's clock pin to the
+SRAM pin, and ``d + su`` is the wire, logic and register setup of a read
+after the SRAM output. The three checks that bound the lead are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -987,12 +989,12 @@ the lead are listed below.
      - Set by
    * - Input hold
      - fast
-     - at least 0.85
-     - Data and mask pins on their shortest paths (0.19 ns)
+     - at least 0.86
+     - Data and mask pins on their shortest paths (0.18 ns)
    * - Read setup
      - slow
      - at least ``d + su - 0.27``
-     - 0.66 to 1.05 for the reads of releases 1.0 and 2.0
+     - 0.64 to 1.05 for the reads of releases 1.0 and 2.0
    * - Enable setup
      - slow
      - at most 1.35
@@ -1000,62 +1002,59 @@ the lead are listed below.
 
 An input meets hold when ``0.95 R + t_cq + d >= 1.05 S + 0.05 + hold``, so
 the lead at fast must be at least ``hold + 0.05 + 0.05 (R + S) - (t_cq +
-d)``. The shortest input paths of release 2.0 at fast are a clock-to-Q of
-0.12 to 0.14 ns (``sg13g2_sdfrbpq_1``) and one gate, 0.19 to 0.20 ns in
-all, for example from ``u_verdict.rec_count_q[8]`` to ``A_DIN[42]`` of the
-log SRAM and from ``u_capture.wr_mask_q[262]`` to ``A_BM[6]`` of bank 4
-(no run record). The register tree is reached at 0.83 ns at fast and the
-SRAM clock pins at 0.39 to 0.60 ns (no run record), so the variation term
-is 0.06 to 0.07 ns.
+d)``. The shortest input paths of release 2.0 at fast take 0.18 to 0.20 ns.
+Most are a clock-to-Q of 0.12 to 0.14 ns (``sg13g2_sdfrbpq_1``) and one
+gate, for example from ``u_verdict.rec_count_q[8]`` to ``A_DIN[42]`` of the
+log SRAM and from ``u_capture.wr_mask_q[262]`` to ``A_BM[6]`` of bank 4.
+The shortest runs from ``u_verdict.rec_count_q[1]``, a ``sg13g2_sdfrbpq_2``,
+straight to ``A_DIN[33]`` of the log SRAM (run 035). The register tree is
+reached at 0.83 ns at fast and the SRAM clock pins at 0.39 to 0.60 ns (run
+035), so the variation term is 0.06 to 0.07 ns.
 Data and mask, with up to 0.39 ns of hold at those slews, then need
-``0.39 + 0.05 + 0.07 - 0.19 = 0.32`` ns of lead at fast, the addresses
-0.28 ns and the enables 0.13 ns.
+``0.39 + 0.05 + 0.07 - 0.18 = 0.33`` ns of lead at fast, the addresses
+0.29 ns and the enables 0.14 ns.
 
 The lead shrinks more than the tree from slow to fast. On release 2.0 the
 register tree's mean arrival falls from 2.035 ns at slow to 0.834 ns at fast
 (0.41 of it). An SRAM clock pin keeps 0.42 to 0.44 of its slow arrival on
 branches of three or four buffer stages, and 0.49 to 0.54 on branches of one
-or two stages, whose delay is mostly wire. No run record holds these
-figures, and run 026 re-timed the register tree's means on the same
-parasitics at 1.981 ns at slow and 0.773 ns at fast (0.39 of it). A lead
-``L`` at slow is then ``0.43 L - 0.04`` ns at fast on the first kind, and
-0.32 ns at fast needs 0.84 ns at slow. A branch of one stage needs 1.08 ns.
-Banks 0 to 3, 5 and 7 of release 2.0 sit on branches of one or two stages
-with 0.24 to 0.27 ns of lead at fast, and 603 of the 969 hold buffers of
-that layout lie on paths into them, against 8 for the other four SRAMs (the
-total in run 028, the rest with no run record). The lower bound is therefore
-0.85 ns on branches of at least three stages.
+or two stages, whose delay is mostly wire (run 035). A lead ``L`` at slow is
+then ``0.43 L - 0.04`` ns at fast on the first kind, and 0.33 ns at fast
+needs 0.86 ns at slow. A branch of one stage needs 1.10 ns. Banks 0 to 3, 5
+and 7 of release 2.0 sit on branches of one or two stages with 0.24 to
+0.27 ns of lead at fast, and 603 of the 969 hold buffers of that layout lie
+on paths into them, against 8 for the other four SRAMs (run 035). The lower
+bound is therefore 0.86 ns on branches of at least three stages.
 
 A read meets setup when ``1.05 S + 6.82 + d + su <= 7.50 + 0.95 R -
 0.26``, with the SRAM's clock-to-output of 6.82 ns including its variation.
 With 0.15 ns of variation on the two branches (5% of about 2.0 and 1.0 ns),
 a read gets ``L + 0.27`` ns for wire, logic and register setup. The log
-read of release 1.0 (0.59 ns and 0.34 ns of setup) needs a lead of 0.66 ns,
+read of release 1.0 (0.57 ns and 0.34 ns of setup) needs a lead of 0.64 ns,
 the log read of release 2.0 (0.80 ns and 0.34 ns) 0.88 ns, and the worst
 read of release 2.0, from bank 6 to its ``rd_q`` through two
-``sg13g2_buf_1`` (0.87 ns and 0.45 ns), 1.05 ns (no run record).
+``sg13g2_buf_1`` (0.87 ns and 0.45 ns), 1.05 ns (run 035).
 
 An enable meets setup when ``1.05 R + t_cq + d + su <= 7.50 + 0.95 S -
 0.26``. With 0.16 ns of variation the lead may be at most ``7.50 - 0.26 -
 0.16 - su - (t_cq + d)``. The longest enable path of release 2.0 runs from
-``u_sequencer.bank_wen_q[1]`` to ``A_WEN`` of bank 1 in 4.76 ns (no run
-record).
+``u_sequencer.bank_wen_q[1]`` to ``A_WEN`` of bank 1 in 4.76 ns (run
+035).
 At the Liberty's largest enable setup of 0.97 ns the lead may be at most
 ``7.50 - 0.26 - 0.16 - 0.97 - 4.76 = 1.35`` ns, and 1.69 ns at the 0.63 ns
 of setup at the slews of that path.
 
 The lower edge is the larger of the hold and read bounds for the branch
 kind. On branches of one or two stages the hold bound is about 1.0 to
-1.08 ns, and the worst read of release 2.0 needs 1.05 ns, so the routed lead
-at every SRAM clock pin should lie within 1.08 to 1.35 ns. The branch script
-aims at 1.0 ns on the tree's estimate. In the layout of run 026 routing
-added 0.1 to 0.2 ns, and the routed leads were 1.157 to 1.302 ns (no run
-record). In run 028 the register tree arrives 0.1 ns earlier, the branch
-reaches at most 0.94 to 1.06 ns on five of its six groups (runs 027 and 028
-hold four of them), and the routed leads are 0.899 to 1.267 ns. Banks 0 to
-3, 5 and 7 then lie below the window, and their inputs' hold at fast is met
-by hold buffers (427 in all). At the aim a read has 1.27 ns for wire, logic
-and setup, hold at fast keeps 0.07 ns on the shortest paths, and the enable
+1.10 ns, and the worst read of release 2.0 needs 1.05 ns, so the routed lead
+at every SRAM clock pin should lie within 1.10 to 1.35 ns. The branch script
+aims at 1.0 ns on the tree's estimate. In release 3.0 the register tree
+arrives at 1.898 ns on that estimate, the branch reaches at most 0.94 to
+1.06 ns on five of its six groups (runs 027 and 028 hold four of them), and
+the routed leads are 0.899 to 1.267 ns (run 028). Banks 0 to 3, 5 and 7
+then lie below the window, and their inputs' hold at fast is met by hold
+buffers (427 in all). At the aim a read has 1.27 ns for wire, logic and
+setup, hold at fast keeps 0.06 ns on the shortest paths, and the enable
 bound lies 0.35 ns above, about two stages of a branch. At the window's
 upper edge of 1.35 ns every input budget of section 14.2 falls by 0.35 ns,
 to 4.76 ns for the enables, which the grade meets with 1.58 ns to spare.
@@ -1063,7 +1062,7 @@ Only the SRAM inputs gain from a shorter lead, and they are not the tight
 side, since an address has at least 6.15 ns and an enable 5.11 ns from its
 register's clock pin, against 1.27 ns for a read after a 6.82 ns access. At
 6.67 ns (150 MHz) the log read of release 1.0 alone would need a lead of
-1.49 ns, while the enable bound falls to 0.52 ns, so no lead meets both.
+1.47 ns, while the enable bound falls to 0.52 ns, so no lead meets both.
 
 14.4 Port budgets
 -----------------
@@ -1071,8 +1070,8 @@ register's clock pin, against 1.27 ns for a read after a 6.82 ns access. At
 The port budgets stay in ns, because the delays of the tester's compare
 pipeline and result sequencer do not change with the grade. What each
 budget leaves inside the block at 7.50 ns is listed below, with the slack
-of the release 2.0 layout of run 021 as run 026 re-timed it at 7.50 ns on
-the sign-off corner's parasitics.
+of the release 2.0 database timed at 7.50 ns on the sign-off corner's
+parasitics (run 035).
 
 .. list-table::
    :header-rows: 1
@@ -1081,53 +1080,52 @@ the sign-off corner's parasitics.
      - Delay (ns)
      - Left of the period (ns)
      - Left after uncertainty (ns)
-     - Slack of release 2.0 at 7.50 ns, run 026 (ns)
+     - Slack of release 2.0 at 7.50 ns, run 035 (ns)
    * - Capture inputs (``cap_valid``, ``cap_addr``, ``cap_fail``)
      - 3.5
      - 4.0
      - 3.74
-     - +1.536
+     - +1.448
    * - ``vd_start``
      - 4.35
      - 3.15
      - 2.89
-     - +0.280
+     - +0.317
    * - ``cap_ready``
      - 4.35
      - 3.15
      - 2.89
-     - +0.391
+     - +0.471
    * - Verdict outputs
      - 4.35
      - 3.15
      - 2.89
-     - +1.216
+     - +1.255
    * - AHB-Lite inputs and outputs (``hclk``)
      - 9.0
      - 11.0
      - 10.4
-     - +9.525 (no run record)
+     - +9.525
 
 Port delays count from the register tree's mean arrival, and on-chip
 variation on the tree takes about 0.2 ns more from each ``clk_core`` port
 path at the insertion delay of release 2.0. On the ``vd_start`` path the
 reference register is late by 0.10 ns and the capturing register early by
-0.10 ns (no run record). ``vd_start`` is sampled in its cycle (edge ``T`` of
+0.10 ns (run 035). ``vd_start`` is sampled in its cycle (edge ``T`` of
 section 5.1), so no register can be added on it. On release 2.0 it passes a
 buffer and eight gates to the sequencer.
 
 14.5 Clock tree
 ---------------
 
-In release 2.0 the register tree reaches the 5,786 registers at 1.885 ns on
-average at slow (1.825 to 2.005 ns) on the flow's parasitics, and at
-2.035 ns on the sign-off parasitics (1.981 ns re-timed in run 026). A
-register sits behind seven to nine buffers, nine for 2,430 of them, and
-3,450 registers sit behind a clock gate as well. The fourth level of the
-trunk holds three ``sg13g2_buf_2`` among its eight buffers, and 2,167
-registers have a size-2 buffer on their path. Of the figures of release 2.0
-in this paragraph, run records hold only the mean of 1.885 ns (run 028,
-beside release 3.0) and the re-timed 1.981 ns.
+In release 2.0 the register tree reaches the 5,786 registers at 1.894 ns on
+average at slow (1.810 to 2.016 ns) on the flow's extraction, and at
+2.035 ns on the sign-off parasitics. A register sits behind seven to nine
+buffers, nine for 2,430 of them, and 3,450 registers sit behind a clock gate
+as well. The fourth level of the trunk holds three ``sg13g2_buf_2`` among
+its eight buffers, and 2,167 registers have a size-2 buffer on their path
+(run 035). The flow's own clock report, which section 14.8 compares with
+release 3.0, gives a mean of 1.885 ns (run 028).
 
 On-chip variation (5% late on the launch and 5% early on the capture)
 applies to the part of the tree that two registers do not share, so a long
@@ -1136,16 +1134,16 @@ release 2.0 this is about 0.20 ns between registers that share only the
 root, 2.7% of the 7.50 ns period, and about 0.15 ns between a register and
 an SRAM. The grade builds the register tree from buffers of size 4 and up
 (``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``), which takes the
-size-2 buffers out of the trunk. It does not cut the insertion delay. In
-the layout of run 026 a register sits behind 10 to 14 buffers, and the mean
-arrival at slow on the sign-off corner's parasitics is 1.978 ns (no run
-record), against 1.981 ns for release 2.0 re-timed the same way (run 026).
+size-2 buffers out of the trunk. In release 3.0 no register has a size-2
+buffer on its path, a register sits behind 9 or 10 buffers, and the mean
+arrival at slow on the sign-off corner's parasitics is 1.909 ns, against
+2.035 ns for release 2.0 (run 035).
 
 14.6 Power
 ----------
 
 Dynamic power scales with the clock, and of the 91.9 mW of March in release
-2.0 (run 021) only 0.05 mW is leakage (no run record). The peak workloads
+2.0 (run 021) only 0.05 mW is leakage (run 035). The peak workloads
 at 7.50 ns were first estimated from run 020 by the ratio ``8.70 / 7.50``,
 and then simulated and judged at 7.50 ns on the grade's routed layout (run
 028), against the specification's drop limit of 1.6%. The figures rest on the
@@ -1663,7 +1661,7 @@ figures: the power of the clock network in each window (sign-off's
 not by buffer sizes alone. Each gate is placed beside the registers that it
 drives, at their centroid, so that the ungated trunk ends at the gate and
 the gated branch stays short. The SRAM clock lead aims inside the window of
-section 14.3 (1.08 to 1.35 ns, routed, at slow) at every SRAM clock pin,
+section 14.3 (1.10 to 1.35 ns, routed, at slow) at every SRAM clock pin,
 because every pin below the window costs hold buffers on its inputs. The
 figures of the tree are listed below.
 
@@ -1688,7 +1686,7 @@ figures of the tree are listed below.
    * - Routed SRAM clock lead at slow
      - 0.899 to 1.267 ns
      - 1.151 to 1.447 ns
-   * - SRAM clock pins inside 1.08 to 1.35 ns
+   * - SRAM clock pins inside 1.10 to 1.35 ns
      - 4 of 10
      - 8 of 10, banks 1 and 3 above it
    * - Hold buffers in the final netlist

@@ -148,7 +148,7 @@ endif
 # 20 um strip. Clock gates stand at their registers' centroid. The register
 # tree starts after two delay buffers and each SRAM chain's first buffer
 # stands at the root, so that every SRAM clock pin can lead by the window of
-# 1.08 to 1.35 ns. Cells with setup slack are downsized on the global
+# 1.10 to 1.35 ns. Cells with setup slack are downsized on the global
 # routes, ahead of detailed routing.
 ifneq ($(filter lowpower% deep%,$(FLOW_VARIANT)),)
 export PLACE_MASK_BANKS         = 6
@@ -203,7 +203,7 @@ export PLACE_MASK_BANKS      =
 # the placer swells the crossbar's cells before its routes fill.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7
 
-# Lead window of 1.08 to 1.54 ns at 8.70 ns (specification, section 16).
+# Lead window of 1.10 to 1.54 ns at 8.70 ns (specification, section 16).
 # Channels of 284 um part the pins that face each other by more than the
 # 250 um of the earlier outlines, and the root buffer drives one chain a
 # group, at most eight.

@@ -365,3 +365,13 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 703,256 (70.4%, 3.1)
      - 034_release_3_1.rst
+   * - 035
+     - 6c524a9 (scripts of this record)
+     - timing of the release databases of 1.0, 2.0 and 3.0 from run 034, one corner a session (nothing built)
+     - +0.313 (2.0 address path, 8.70 ns)
+     -
+     -
+     -
+     -
+     -
+     - 035_grade_figures.rst

@@ -1,0 +1,123 @@
+# ---------------------------------------------------------------------------
+# figures.mk    Grade section figures from the release databases
+# ---------------------------------------------------------------------------
+
+# The report stays in this checkout's build/, also where BUILD names
+# another build whose databases are only read.
+FIGURES_DIR      ?= build/grade_figures
+FIGURES_THREADS  ?= 1
+FIGURES_RESULTS   = $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc
+FIGURES_COMPACT   = $(BUILD)/compact/signoff/barbel_rfc_compact/parasitics
+FIGURES_FAST      = $(BUILD)/fast/signoff/barbel_rfc_fast/parasitics
+FIGURES_KIT       = $(FLOW_HOME)/platforms/ihp-sg13g2
+FIGURES_SRAM_KIT  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FIGURES_SRAMS     = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+FIGURES_LEFS      = $(FIGURES_KIT)/lef/sg13g2_tech.lef $(FIGURES_KIT)/lef/sg13g2_stdcell.lef \
+                    $(foreach sram,$(FIGURES_SRAMS),$(FIGURES_SRAM_KIT)/lef/$(sram).lef)
+
+# $(call figures_libs,CELL_CORNER,SRAM_CORNER)
+figures_libs      = $(FIGURES_KIT)/lib/sg13g2_stdcell_$(1).lib \
+                    $(foreach sram,$(FIGURES_SRAMS),$(FIGURES_SRAM_KIT)/lib/$(sram)_$(2).lib)
+FIGURES_LIBS_slow = $(call figures_libs,slow_1p08V_125C,slow_1p08V_125C)
+FIGURES_LIBS_fast = $(call figures_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+FIGURES_LIBS_typ  = $(call figures_libs,typ_1p20V_25C,typ_1p20V_25C)
+
+# ---------------------------------------------------------------------------
+# Sessions
+# ---------------------------------------------------------------------------
+
+FIGURES_SESSIONS = base_slow_flow compact_slow_flow compact_slow_signoff compact_slow_signoff750 \
+                   compact_fast_signoff compact_typ_signoff fast_slow_signoff
+
+# variant, corner, parasitics, clk_core period
+base_slow_flow.setup          = base    slow $(FIGURES_RESULTS)/base/6_final.spef     8.70
+compact_slow_flow.setup       = compact slow $(FIGURES_RESULTS)/compact/6_final.spef  8.70
+compact_slow_signoff.setup    = compact slow $(FIGURES_COMPACT)/slow_1p08V_125C.spef  8.70
+compact_slow_signoff750.setup = compact slow $(FIGURES_COMPACT)/slow_1p08V_125C.spef  7.50
+compact_fast_signoff.setup    = compact fast $(FIGURES_COMPACT)/fast_1p32V_m40C.spef  8.70
+compact_typ_signoff.setup     = compact typ  $(FIGURES_COMPACT)/typ_1p20V_25C.spef    8.70
+fast_slow_signoff.setup       = fast    slow $(FIGURES_FAST)/slow_1p08V_125C.spef     7.50
+
+base_slow_flow.items          = tree srams log_read
+compact_slow_flow.items       = tree srams
+compact_slow_signoff.items    = tree srams log_read reads longest_inputs named
+compact_slow_signoff750.items = tree ports
+compact_fast_signoff.items    = tree srams levels hold_buffers shortest_inputs named
+compact_typ_signoff.items     = leakage
+fast_slow_signoff.items       = tree srams levels hold_buffers
+
+# label, launch clock pins, SRAM pins
+compact_slow_signoff.paths    = enable u_sequencer.bank_wen_q[1]*/CLK g_bank[1].g_macro.u_sram.u_macro/A_WEN \
+                                mask u_sequencer.bank_wen_q*/CLK g_bank[3].g_macro.u_sram.u_macro/A_BM* \
+                                address u_capture.wr_valid_q*/CLK g_bank[3].g_macro.u_sram.u_macro/A_ADDR* \
+                                read_bank6 g_bank[6].g_macro.u_sram.u_macro/A_CLK g_bank[6].u_read.rd_q*/D
+compact_fast_signoff.paths    = data_log u_verdict.rec_count_q[8]*/CLK u_log_sram.u_macro/A_DIN[42] \
+                                data_log_direct u_verdict.rec_count_q[1]*/CLK u_log_sram.u_macro/A_DIN[33] \
+                                mask_bank4 u_capture.wr_mask_q[262]*/CLK g_bank[4].g_macro.u_sram.u_macro/A_BM[6]
+
+# lines each report must hold, as section:name
+FIGURES_TREE  = tree:registers tree:mean tree:min tree:max
+FIGURES_SRAM  = $(addprefix sram:,bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 bank8 log)
+FIGURES_LOG   = $(addprefix log_read:,sram_clock output_at clock_to_output register_clock setup after_output)
+FIGURES_LEVEL = levels:registers levels:behind_gate levels:with_buf_2 levels:depth_4
+FIGURES_HOLD  = hold:total hold:into_bist hold:into_short_branches hold:into_other_srams
+
+base_slow_flow.expect          = $(FIGURES_TREE) $(FIGURES_SRAM) $(FIGURES_LOG)
+compact_slow_flow.expect       = $(FIGURES_TREE) $(FIGURES_SRAM)
+compact_slow_signoff.expect    = $(FIGURES_TREE) $(FIGURES_SRAM) $(FIGURES_LOG) read:bank6 read:worst \
+                                 inputs_max:address inputs_max:data inputs_max:enable \
+                                 named:enable named:mask named:address named:read_bank6
+compact_slow_signoff750.expect = tree:mean $(addprefix ports:,capture vd_start cap_ready verdict ahb) \
+                                 vd_start:reference vd_start:capture
+compact_fast_signoff.expect    = $(FIGURES_TREE) $(FIGURES_SRAM) $(FIGURES_LEVEL) $(FIGURES_HOLD) \
+                                 inputs_min:address inputs_min:data inputs_min:enable inputs_min:bist \
+                                 named:data_log named:data_log_direct named:mask_bank4
+compact_typ_signoff.expect     = power:leakage_mw
+fast_slow_signoff.expect       = $(FIGURES_TREE) $(FIGURES_SRAM) $(FIGURES_LEVEL) $(FIGURES_HOLD)
+
+# ---------------------------------------------------------------------------
+# One openroad session a corner
+# ---------------------------------------------------------------------------
+
+# The databases are read where they lie and never made here, so a missing
+# one fails the target.
+$(FIGURES_DIR)/%.txt: FORCE
+	@mkdir -p $(FIGURES_DIR)
+	@test -n "$($*.setup)" || { echo "grade figures: no session $*"; exit 1; }
+	@for file in $(FIGURES_RESULTS)/$(word 1,$($*.setup))/6_final.def $(word 3,$($*.setup)); do \
+	    test -f $$file || { echo "grade figures: $$file not found"; exit 1; }; done
+	@echo "grade figures: $*, log in $(FIGURES_DIR)/$*.log"
+	@CLK_CORE_PERIOD=$(word 4,$($*.setup)) FIGURES_SESSION=$* FIGURES_CORNER=$(word 2,$($*.setup)) \
+	    FIGURES_DEF=$(FIGURES_RESULTS)/$(word 1,$($*.setup))/6_final.def FIGURES_SPEF=$(word 3,$($*.setup)) \
+	    FIGURES_LEFS="$(strip $(FIGURES_LEFS))" FIGURES_LIBS="$(strip $(FIGURES_LIBS_$(word 2,$($*.setup))))" \
+	    FIGURES_SDC=$(abspath constraints/func.sdc) FIGURES_ITEMS="$($*.items)" FIGURES_PATHS='$($*.paths)' \
+	    FIGURES_REPORT=$@.part \
+	    openroad -no_init -no_splash -exit -threads $(FIGURES_THREADS) $(abspath flow/grade_figures.tcl) \
+	    > $(FIGURES_DIR)/$*.log 2>&1 || { tail -5 $(FIGURES_DIR)/$*.log; exit 1; }
+	@grep -qx "session *period *$$(printf %.3f $(word 4,$($*.setup)))" $@.part || \
+	    { echo "grade figures: $* was not timed at $(word 4,$($*.setup)) ns"; exit 1; }
+	@for entry in $($*.expect); do \
+	    grep -q "^$${entry%%:*}  *$${entry#*:} " $@.part || { echo "grade figures: $* lacks $$entry"; exit 1; }; done
+	@mv $@.part $@
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+
+FIGURES_REPORTS = $(addprefix $(FIGURES_DIR)/,$(addsuffix .txt,$(FIGURES_SESSIONS)))
+
+# Slow-to-fast fractions of release 2.0 on the sign-off parasitics, each
+# SRAM clock pin's arrival and the register tree's mean.
+.PHONY: grade-figures
+grade-figures: $(FIGURES_REPORTS)
+	@for report in $(FIGURES_REPORTS); do echo "--- $$(basename $$report .txt)"; cat $$report; done \
+	    > $(FIGURES_DIR)/grade_figures.txt
+	@echo "--- fractions" >> $(FIGURES_DIR)/grade_figures.txt
+	@awk 'FNR == NR { if ($$1 == "tree" && $$2 == "mean") slow["tree"] = $$3; if ($$1 == "sram") slow[$$2] = $$4; next } \
+	     $$1 == "tree" && $$2 == "mean" { printf "%-12s %-26s %.3f\n", "fraction", "tree", $$3 / slow["tree"] } \
+	     $$1 == "sram" { printf "%-12s %-26s %.3f\n", "fraction", $$2, $$4 / slow[$$2] }' \
+	    $(FIGURES_DIR)/compact_slow_signoff.txt $(FIGURES_DIR)/compact_fast_signoff.txt \
+	    >> $(FIGURES_DIR)/grade_figures.txt
+	@test $$(grep -c '^fraction ' $(FIGURES_DIR)/grade_figures.txt) -eq 11 || \
+	    { echo "grade figures: fractions unparsed"; exit 1; }
+	@echo "grade figures: $(words $(FIGURES_SESSIONS)) sessions, report in $(FIGURES_DIR)/grade_figures.txt"

@@ -158,7 +158,7 @@ starts detailed routing with global-route overflow (15,418 tracks, tightest
 113% in the center), because the vertical traffic through the center
 exceeds what any floorplan change within the outline freed (run 032), and
 two of its SRAM clock pins lead by 1.447 ns, 0.097 ns above the window of
-1.08 to 1.35 ns that the specification derives; both stand in
+1.10 to 1.35 ns that the specification derives; both stand in
 `signoff/pending`, and sign-off's setup and hold are met. Power figures are
 estimates that price the SRAMs from their Liberty, and glitch power is not
 counted. Control mutants 90, 106 and 108 survive and change no port, and
@@ -167,7 +167,8 @@ survive as well. No ATPG is run, so no fault coverage is claimed, and the
 gates' test enable stays `test_mode` (review row Q5). The block has a
 single level, so flat timing across a hierarchy does not apply. Release 2.0
 keeps 0.31 ns of setup margin and release 3.1 0.15 ns. Review row F4 is
-partly fixed: some figures of the grade section rest on no run record.
+closed by run 035, which measured the remaining figures of the grade section
+on the release databases.
 
 ### RTL freeze
 
