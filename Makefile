@@ -848,6 +848,7 @@ signoff-deep:
 	    "signoff-deep=$(SLOT) $(SIGNOFF) run $(DEEP_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/deep/signoff/barbel_rfc_deep -j $(SIGNOFF_JOBS)" \
 	    "deep-check-floorplan=$(DEEP) check-floorplan check-floorplan-selftest" \
 	    "deep-sram-paths=$(DEEP) sram-paths" \
+	    "deep-leads=$(MAKE) --no-print-directory deep-leads deep-leads-selftest" \
 	    "deep-check-scan=$(DEEP) check-scan SCAN_STAGE=final check-scan-selftest" \
 	    "deep-check-reset-x=$(DEEP) check-reset-x RESET_X_FILES=$(DEEP_FINAL)/6_final.v" \
 	    "deep-check-bist-netlist=$(DEEP) check-bist-netlist BIST_STAGE=final check-bist-netlist-selftest" \

@@ -121,3 +121,40 @@ grade-figures: $(FIGURES_REPORTS)
 	@test $$(grep -c '^fraction ' $(FIGURES_DIR)/grade_figures.txt) -eq 11 || \
 	    { echo "grade figures: fractions unparsed"; exit 1; }
 	@echo "grade figures: $(words $(FIGURES_SESSIONS)) sessions, report in $(FIGURES_DIR)/grade_figures.txt"
+
+# ---------------------------------------------------------------------------
+# Release 4.0
+# ---------------------------------------------------------------------------
+
+# The derivative's register tree and SRAM clock leads on its own sign-off
+# parasitics, one corner a session, with the 1,024-word macros' views.
+FIGURES_DEEP                = $(BUILD)/deep/signoff/barbel_rfc_deep/parasitics
+deep_slow_signoff.setup     = deep slow $(FIGURES_DEEP)/slow_1p08V_125C.spef 8.70
+deep_fast_signoff.setup     = deep fast $(FIGURES_DEEP)/fast_1p32V_m40C.spef 8.70
+deep_slow_signoff.items     = tree srams
+deep_fast_signoff.items     = tree srams
+deep_slow_signoff.expect    = $(FIGURES_TREE) $(FIGURES_SRAM)
+deep_fast_signoff.expect    = $(FIGURES_TREE) $(FIGURES_SRAM)
+
+# every lead must lie in the window that the specification derives
+DEEP_WINDOW = 1.10 1.54
+deep_window = awk -v low=$(word 1,$(DEEP_WINDOW)) -v high=$(word 2,$(DEEP_WINDOW)) \
+    '$$1 == "sram" { lead = $$6; n++; if (lead < low || lead > high) { out++; print "deep leads: " $$2 " leads by " lead " ns" } \
+         if (min == "" || lead < min) min = lead; if (lead > max) max = lead } \
+     END { printf "deep leads: %d SRAMs at slow, %.3f to %.3f ns, %d outside %.2f to %.2f ns\n", n, min, max, out, low, high; \
+           exit (n != 10 || out > 0) }' $(1)
+
+.PHONY: deep-leads deep-leads-selftest
+deep-leads:
+	$(MAKE) --no-print-directory FIGURES_SRAMS="$(DEEP_MACROS)" \
+	    $(FIGURES_DIR)/deep_slow_signoff.txt $(FIGURES_DIR)/deep_fast_signoff.txt
+	@grep -E '^(tree +mean|sram )' $(FIGURES_DIR)/deep_slow_signoff.txt
+	@$(call deep_window,$(FIGURES_DIR)/deep_slow_signoff.txt)
+
+# bank 0 leading by 1.60 ns must fail the window
+deep-leads-selftest:
+	sed -E 's/^(sram +bank0 +arrival [0-9.]+ lead )[0-9.]+/\11.600/' $(FIGURES_DIR)/deep_slow_signoff.txt \
+	    > $(FIGURES_DIR)/deep_leads_selftest.txt
+	if $(call deep_window,$(FIGURES_DIR)/deep_leads_selftest.txt); then \
+	    echo "selftest: deep-leads passed a lead of 1.60 ns"; exit 1; fi
+	@echo "selftest: deep-leads rejects a lead of 1.60 ns"
