@@ -95,6 +95,7 @@ SPARE_MAP      := $(abspath $(BUILD))/$(VARIANT)/spare_map.csv
 PICTURE        := $(abspath $(BUILD))/$(VARIANT)/layout.png
 SRAM_MACROS    := $(DEEP_MACROS)
 POWER_BENCH    := $(BUILD)/deep/design.json
+RESET_X_ADDR_BITS := 10
 endif
 export SRAM_MACROS
 

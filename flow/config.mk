@@ -187,8 +187,8 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 #   placed area                 3,137,682 um2
 #   core at 56%                 5,602,989 um2, taken as 2,900 x 1,933 um
 #   die                         2,940 x 1,973 um
-# Four macro rows a column leave channels A and B 284 um tall, and the
-# center 1,331 um wide.
+# Four macro rows a column and the 19 um back gap leave channels A and B
+# 280 um tall, and the center 1,330 um wide.
 export DIE_AREA              = 0 0 2940 1973
 export CORE_AREA             = 20 20 2920 1953
 export FLOORPLAN_ROWS        = 4
@@ -203,10 +203,10 @@ export PLACE_MASK_BANKS      =
 # the placer swells the crossbar's cells before its routes fill.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7
 
-# Lead window of 1.10 to 1.54 ns at 8.70 ns (specification, section 16).
-# Channels of 284 um part the pins that face each other by more than the
-# 250 um of the earlier outlines, and the root buffer drives one chain a
-# group, at most eight.
+# Lead window from 1.10 ns to each SRAM's own input bound at 8.70 ns, the
+# least 1.44 ns at bank 7 (specification, section 16.2). Channels of 280 um
+# part the pins that face each other by more than the 250 um of the earlier
+# outlines, and the root buffer drives one chain a group, at most eight.
 export SRAM_CLOCK_LEAD       = 1.2
 export SRAM_CLOCK_GROUP_SPAN = 320
 export KEEP_PORT_BUFFERS     = 1

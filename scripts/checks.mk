@@ -65,10 +65,11 @@ check-scan-selftest:
 # Control outputs after reset
 # ---------------------------------------------------------------------------
 
-# $(call reset_x,RTL_FILES,FOLDER)
+# $(call reset_x,RTL_FILES,FOLDER), for locations of RESET_X_ADDR_BITS bits
+RESET_X_ADDR_BITS ?= 9
 reset_x = mkdir -p $(2) && \
     { timeout $(SIM_LIMIT) $(call simulate,reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS), \
-          $(1) scripts/reset_x_tb.sv,) > $(2)/reset_x.log 2>&1; \
+          +define+RESET_X_ADDR_BITS=$(RESET_X_ADDR_BITS) $(1) scripts/reset_x_tb.sv,) > $(2)/reset_x.log 2>&1; \
       status=$$?; grep -E '^reset-x: |^RESET X ' $(2)/reset_x.log; \
       [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $(2)/reset_x.log; }
 

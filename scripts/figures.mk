@@ -136,25 +136,35 @@ deep_fast_signoff.items     = tree srams
 deep_slow_signoff.expect    = $(FIGURES_TREE) $(FIGURES_SRAM)
 deep_fast_signoff.expect    = $(FIGURES_TREE) $(FIGURES_SRAM)
 
-# every lead must lie in the window that the specification derives
-DEEP_WINDOW = 1.10 1.54
-deep_window = awk -v low=$(word 1,$(DEEP_WINDOW)) -v high=$(word 2,$(DEEP_WINDOW)) \
-    '$$1 == "sram" { lead = $$6; n++; if (lead < low || lead > high) { out++; print "deep leads: " $$2 " leads by " lead " ns" } \
-         if (min == "" || lead < min) min = lead; if (lead > max) max = lead } \
-     END { printf "deep leads: %d SRAMs at slow, %.3f to %.3f ns, %d outside %.2f to %.2f ns\n", n, min, max, out, low, high; \
-           exit (n != 10 || out > 0) }' $(1)
+# Every lead must lie in the window that the specification derives: at
+# least the hold bound, and at most each macro's own input bound, its worst
+# input slack with ideal clocks in the placement's SRAM path list less the
+# 0.16 ns of variation on the branches that an input and its SRAM do not
+# share.
+DEEP_LOW     = 1.10
+DEEP_PATHS   = $(FLOW_DIR)/reports/ihp-sg13g2/barbel_rfc/deep/3_sram_paths.txt
+deep_window = awk -v low=$(DEEP_LOW) \
+    'FNR == NR { if ($$2 ~ /^A_(DIN|BM|ADDR|MEN|WEN|REN)/) { name = $$1; sub(/\.g_macro\.u_sram$$/, "", name); \
+                     sub(/^g_bank\[/, "bank", name); sub(/\]$$/, "", name); sub(/^u_log_sram$$/, "log", name); \
+                     bound = $$4 - 0.16; if (!(name in high) || bound < high[name]) high[name] = bound } next } \
+     $$1 == "sram" { lead = $$6; n++; \
+         if (!($$2 in high)) { print "deep leads: no input bound for " $$2; out++; next } \
+         if (lead < low || lead > high[$$2]) { out++; printf "deep leads: %s leads by %s ns, outside %.2f to %.2f ns\n", $$2, lead, low, high[$$2] } \
+         else printf "deep leads: %s leads by %s ns, inside %.2f to %.2f ns\n", $$2, lead, low, high[$$2] } \
+     END { printf "deep leads: %d SRAMs at slow, %d outside their window\n", n, out; exit (n != 10 || out > 0) }' $(1) $(2)
 
 .PHONY: deep-leads deep-leads-selftest
 deep-leads:
+	test -f $(DEEP_PATHS) || { echo "deep leads: $(DEEP_PATHS) not found"; exit 1; }
 	$(MAKE) --no-print-directory FIGURES_SRAMS="$(DEEP_MACROS)" \
 	    $(FIGURES_DIR)/deep_slow_signoff.txt $(FIGURES_DIR)/deep_fast_signoff.txt
-	@grep -E '^(tree +mean|sram )' $(FIGURES_DIR)/deep_slow_signoff.txt
-	@$(call deep_window,$(FIGURES_DIR)/deep_slow_signoff.txt)
+	@grep -E '^tree +mean' $(FIGURES_DIR)/deep_slow_signoff.txt
+	@$(call deep_window,$(DEEP_PATHS),$(FIGURES_DIR)/deep_slow_signoff.txt)
 
-# bank 0 leading by 1.60 ns must fail the window
+# bank 7 leading by 1.60 ns must fail its window
 deep-leads-selftest:
-	sed -E 's/^(sram +bank0 +arrival [0-9.]+ lead )[0-9.]+/\11.600/' $(FIGURES_DIR)/deep_slow_signoff.txt \
+	sed -E 's/^(sram +bank7 +arrival [0-9.]+ lead )[0-9.]+/\11.600/' $(FIGURES_DIR)/deep_slow_signoff.txt \
 	    > $(FIGURES_DIR)/deep_leads_selftest.txt
-	if $(call deep_window,$(FIGURES_DIR)/deep_leads_selftest.txt); then \
-	    echo "selftest: deep-leads passed a lead of 1.60 ns"; exit 1; fi
-	@echo "selftest: deep-leads rejects a lead of 1.60 ns"
+	if $(call deep_window,$(DEEP_PATHS),$(FIGURES_DIR)/deep_leads_selftest.txt); then \
+	    echo "selftest: deep-leads passed bank 7 leading by 1.60 ns"; exit 1; fi
+	@echo "selftest: deep-leads rejects bank 7 leading by 1.60 ns"

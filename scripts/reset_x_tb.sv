@@ -4,8 +4,14 @@
 
 `timescale 1ns/1ps
 
+`ifndef RESET_X_ADDR_BITS
+`define RESET_X_ADDR_BITS 9
+`endif
+
 module reset_x_tb;
 
+  localparam int  ADDR_BITS  = `RESET_X_ADDR_BITS;
+  localparam int  LOCATIONS  = 1 << ADDR_BITS;
   localparam real CORE_HALF  = 4.35;
   localparam real HCLK_HALF  = 10.0;
   localparam real HCLK_PHASE = 3.217;
@@ -22,7 +28,7 @@ module reset_x_tb;
   wire          cap_ready;
   wire          vd_ready;
   wire          vd_valid;
-  wire  [8:0]   vd_addr;
+  wire  [ADDR_BITS-1:0] vd_addr;
   wire  [7:0]   vd_class;
   wire          vd_last;
   wire          ahb_hreadyout;
@@ -36,7 +42,7 @@ module reset_x_tb;
     .hclk          (hclk),
     .cap_valid     (1'b0),
     .cap_ready     (cap_ready),
-    .cap_addr      (9'd0),
+    .cap_addr      ({ADDR_BITS{1'b0}}),
     .cap_fail      (544'd0),
     .vd_start      (vd_start),
     .vd_ready      (vd_ready),
@@ -157,12 +163,12 @@ module reset_x_tb;
     ahb_hresetn = 1'b1;
 
     // the clear after reset, then one classification of the cleared bitmap
-    wait_ready(700, "both resets");
+    wait_ready(LOCATIONS + 188, "both resets");
     @(negedge clk_core);
     vd_start = 1'b1;
     @(negedge clk_core);
     vd_start = 1'b0;
-    repeat (540)
+    repeat (LOCATIONS + 28)
       @(negedge clk_core);
 
     // each reset alone
@@ -179,15 +185,15 @@ module reset_x_tb;
     repeat (4)
       @(negedge clk_core);
     rst_core_n = 1'b1;
-    wait_ready(700, "the core reset alone");
+    wait_ready(LOCATIONS + 188, "the core reset alone");
     repeat (20)
       @(negedge clk_core);
 
     $display("reset-x: %0d clk_core and %0d hclk samples, %0d verdicts, %0d last", core_samples,
              ahb_samples, verdicts, lasts);
-    if (verdicts != 512 || lasts != 1) begin
+    if (verdicts != LOCATIONS || lasts != 1) begin
       unknowns++;
-      $display("reset-x: expected 512 verdicts and one last, so vd_class and vd_addr are not checked");
+      $display("reset-x: expected %0d verdicts and one last, so vd_class and vd_addr are not checked", LOCATIONS);
     end
     if (unknowns == 0) begin
       $display("RESET X PASS");

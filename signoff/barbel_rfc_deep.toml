@@ -18,15 +18,15 @@ gds   = "$results/6_final_filled.gds"
 # Period and outline
 # ---------------------------------------------------------------------------
 
-# clk_core at 8.70 ns (115 MHz) on the derivative's own outline
-# (specification, section 16)
+# clk_core at 8.70 ns (115 MHz) on the derivative's own outline of
+# 2,940 x 1,973 um (specification, section 16.3)
 [[goal]]
 figure = "period_ns"
 max    = 8.70
 
 [[goal]]
 figure = "die_area_um2"
-max    = 5930000
+max    = 5800620
 
 # ---------------------------------------------------------------------------
 # Modes
