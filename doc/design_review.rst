@@ -554,3 +554,139 @@ placed database and priced the SRAM accesses of the workload run.
      - low
      - Entered
      - Section 15.3
+
+3 Derivative with deeper memories
+=================================
+
+The M rows come from the review of the plan of release 4.0 (specification,
+section 16) before any design work. Each is listed below with its failing
+case, its severity, the fix now in the plan and the specification, and the
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The die-area backstop allowed cells 10% above an estimate of
+       625,000 um2, 687,500 um2, which with the SRAMs' 2,515,698 um2 gives
+       a 56% die of 2,969 by 1,993 um, 5,916,900 um2, above the backstop
+       of 5,880,000 um2 then. A first synthesis 6.6% above the estimate
+       would have failed a locked limit with its own 56% outline. The
+       estimate also started from release 1.0's area, while the sources are
+       release 3.1's
+     - medium
+     - The estimate is about 630,000 um2 and the backstop 5,930,000 um2,
+       the 56% outline with cells 10% above it
+     - The derivative's first synthesis (621,984 um2 with scan, 1.3% under
+       the estimate) and the outline of section 16.3, 5,800,620 um2, and
+       the die-area goal of its sign-off run (run 037)
+   * - M2
+     - The power estimate took the 1024x64 energies at slow (68.0 and
+       86.2 pJ) and gave March about 120 mW, while the power check prices
+       the SRAMs at typical (91.8 and 110.9 pJ, 1.36 times the 512-location
+       set), so March is about 130 mW and a dense capture cycle about
+       109 mW into the banks
+     - low
+     - The specification gives the typical energies and the estimates of
+       about 99, 130 and 109 mW, about 1.1% of drop
+     - The windowed power and drop of March, capture, dense capture and
+       idle on the derivative (run 037)
+   * - M3
+     - The longest write path was given as 2,400 um, while ``A_DIN[63]``
+       and ``A_BM[63]`` lie at the macro's east end, about 2,950 um from
+       the capture registers at 56%, and the bank enable's slice OR, which
+       travels about 2,500 um to an east bank's ``A_MEN`` with up to
+       0.97 ns of setup, was left out of the enable paths
+     - low
+     - The plan gives about 2,950 um and names the slice OR among the
+       enable paths that bound the lead window from above
+     - The SRAM path listing of the first placement (run 036, section
+       16.2) and sign-off setup in ``func`` and ``mbist`` (run 037)
+
+The N rows come from a reading of section 16 against the derivative's
+first placement and routed layout by a reviewer who had no part in the
+section, the patches or the layout. The reader timed the placed and routed
+databases one corner a session and recomputed the section's budgets from
+the macros' Liberty and LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - N1
+     - The window's upper edge of 1.54 ns came from the address path alone
+       and from an earlier trial placement. Bank 7's mask from
+       ``u_sequencer.bank_wen_q[7]`` takes 7.53 ns behind 20 inverters at
+       a setup of -0.689 ns, which allows 1.44 ns, so a lead of 1.50 ns at
+       bank 7 lay inside the stated window and failed that path
+     - medium
+     - Each macro's upper edge is now its own worst input slack with ideal
+       clocks less 0.16 ns, from the kept placement's listing: 1.44 ns for
+       bank 7 and 2.02 to 5.02 ns for the others (section 16.2)
+     - ``make deep-leads`` in the sign-off chain (run 037)
+   * - N2
+     - The flow's clock report that the section cited was written before
+       the final database was replaced, and on the present database the
+       flow's own arrival procedure reads banks 1 and 3 at 1.100 ns, on the
+       lower edge
+     - medium
+     - The leads are read by ``make deep-leads`` on the final database with
+       sign-off's parasitics at slow, one corner a session, after the
+       sign-off run that extracts them. Banks 1 and 3 read 1.157 ns there
+     - ``make deep-leads`` (run 037)
+   * - N3
+     - The section said that every input path was listed, while the listing
+       holds the worst setup path of each functional pin group and no BIST
+       pin or hold path
+     - low
+     - The claim is narrowed. BIST inputs keep at least 4.9 ns of setup and
+       every SRAM input 0.23 ns of hold in the routed layout, and sign-off
+       times both
+     - Sign-off slack in every mode (run 037)
+   * - N4
+     - The clock-to-output was given as 7.27 to 7.58 ns and 7.67 ns against
+       6.49 ns, mixing a derated figure with an underated one, and the
+       address checks were said to differ from the 512x64 macro's
+     - low
+     - The section gives 7.16 to 7.58 ns, 7.71 ns derated against 6.82 ns,
+       and equal checks
+     - Section 16.2
+   * - N5
+     - The height left out the 18.86 um gap between rows 1 and 2, and the
+       channels and center were given as 284 and 1,331 um against 279.68
+       and 1,330.40 um in the layout
+     - low
+     - Corrected in the specification and the flow settings
+     - Section 16.3
+   * - N6
+     - The configuration's die-area goal was the backstop of 5,930,000 um2,
+       so a larger outline up to the backstop would pass
+     - low
+     - The goal is the outline taken, 5,800,620 um2
+     - The goals check of the derivative's sign-off
+   * - N7
+     - The floorplan cited the grid of section 8, which is the floorplan of
+       release 1.0, while the grid stands in section 10
+     - low
+     - Corrected
+     - Section 16.4
+   * - N8
+     - The smaller outline was said to fail at the same settings as the 56%
+       outline, while it ran at a placement density of 0.66 against 0.45,
+       and neither trial had the placer's routability aim
+     - low
+     - The section gives the settings of both trials and states that the
+       smaller outline was not tried with the aim. The 56% outline is the
+       starting utilization that the specification fixes
+     - Run 036

@@ -993,3 +993,51 @@ Sign-off gives setup +0.152 ns at slow and hold +0.085 ns at fast over
 every mode. The hand-off views of release 3.1 are written by ``make
 lowpower-views`` into ``build/lowpower/views``, and its spare-cell map by
 ``make lowpower-spare-map`` into ``build/lowpower/spare_map.csv``.
+
+15 Release 4.0, 1,024 locations
+===============================
+
+Release 4.0 holds regions of 1,024 burst locations in the kit's 1024x64 and
+1024x32 macros, with ``clk_core`` at 8.70 ns and an outline of its own
+(Barbel-RFC specification, section 16). The figures below come from its
+recording sign-off run (run 037). What differs at the boundary from release
+3.1 is listed below.
+
+* ``cap_addr`` and ``vd_addr`` are 10 bits wide. A region's 1,024 verdicts
+  leave in 1,024 consecutive cycles, and the block is busy until ``T+1031``,
+  so a start is accepted again at ``T+1032`` (interface, section 9).
+* The log window moves to 0x2000 to 0x3FFC, 0x1000 to 0x1FFC answers ERROR,
+  ``LOG_COUNT`` counts to 1,024, and the ID reads 0x5246_4401. A host that
+  reads the ID can tell the derivative from the 512-location releases.
+* ``clk_core`` runs at 8.70 ns, as in releases 1.0 to 2.0, with the same
+  port budgets in ns.
+* The die is 2,940 by 1,973 um (5,800,620 um2), a core of 2,900 by 1,933 um
+  with the 20 um ring margin. Capture pins stand on the west edge at the
+  mouths of channels A (banks 0 to 3, y 371 to 627 um) and B (banks 4 to 8
+  and the capture control, y 1,343 to 1,598 um), verdict pins on the east
+  edge at the middle of channel B (y 1,452 to 1,490 um), and clocks,
+  resets, AHB-Lite and test pins on the north edge between x 838 and
+  1,645 um.
+* The ten supply taps stand on TopMetal2 along the north and south edges at
+  the places listed below, which are sign-off's power sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - North edge, x (um), y 1,964.48 or 1,957.48 um
+     - South edge, x (um), y 8.68 or 15.68 um
+   * - VDD
+     - 150.29, 1,323.37, 2,496.44
+     - 736.83, 1,909.90
+   * - VSS
+     - 1,032.20, 2,199.67
+     - 448.46, 1,615.93, 2,783.41
+
+Sign-off gives setup +0.937 ns at slow and hold +0.066 ns at fast over
+every mode. The peak is March program 2 at 124.09 mW, with 1.016% of static
+drop, and a capture region draws 54.62 mW (dense 99.39 mW). The mean
+arrival of ``clk_core`` at the registers is 2.022 ns at slow, and the port
+budgets count from it. The hand-off views of release 4.0 are written by
+``make deep-views`` into ``build/deep/views``, and its spare-cell map by
+``make deep-spare-map`` into ``build/deep/spare_map.csv``.

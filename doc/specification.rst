@@ -1905,3 +1905,479 @@ Every target of section 15.7 is met. Two figures of the flow stand in
 (section 15.6 and run 032 give the cause, vertical traffic through the
 center that no floorplan change within the outline removed), and two SRAM
 clock pins lead by 0.097 ns more than the window of section 14.3.
+
+16 Derivative with deeper memories (release 4.0)
+================================================
+
+Release 4.0 holds a region of 1,024 burst locations, twice the region of
+every earlier release, so the host loads and reads out a region half as
+often. The function is that of release 3.1 (release 1.1's classification
+with ``STATUS.REGION_FAIL``, four lanes, the clock gates and SRAM access
+rules of section 15) at ``clk_core`` of 8.70 ns, laid out afresh on an
+outline of its own. Releases 1.0 to 3.1 keep their layouts byte for byte.
+
+16.1 Macros, region and busy period
+-----------------------------------
+
+The bitmap and the log use the kit's 1,024-word macros, listed below. Bank
+``b`` stores the same row bytes as in section 2, and all ten macros share
+one 10-bit address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+   * - Banks 0 to 7, log
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 9
+     - 784.48 x 336.46
+   * - Bank 8
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 1
+     - 416.64 x 336.46
+
+A location has 10 bits. A classification issues 1,024 reads in consecutive
+cycles, location ``a`` leaves the verdict port after edge ``T+7+a``, the
+last log write is at ``T+1031`` and the block is busy until then, so a
+region takes 1,031 cycles against the bound of ``4096 / LANES + 8`` =
+1,032. A clear writes 1,024 locations in 1,024 cycles, and the log holds
+1,024 records, a whole region. Every difference at the ports and registers
+is listed in the interface document, section 9.
+
+The RTL patch of release 4.0 applies after ECO 1's and release 3.1's. Its
+changes are listed below with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Change and reason
+   * - Package
+     - ``LOCATIONS`` 1,024 and ``ADDR_BITS`` 10, from which the clear
+       length, the region end, the March addresses, the collars' address
+       compare and capture, the log pointer and the 11-bit ``LOG_COUNT``
+       follow. The log window moves to 0x2000 (``INDEX_BITS`` 12), so
+       0x1000 to 0x1FFC no longer decodes. ``MAX_COLUMN_BITS`` is 10, and
+       the ID is 0x5246_4401
+   * - SRAM wrappers
+     - ``rfc_sram_1024x64`` and ``rfc_sram_1024x32`` replace the 512-word
+       wrappers under the same instance names, so that constraints and flow
+       scripts find them
+   * - Top, capture, verdict
+     - ``cap_addr``, ``vd_addr``, the capture address register, the tag
+       pipeline and the record location widen to 10 bits
+   * - Repair
+     - ``ROW`` and ``COLUMN`` are stored, read and compared in bits 9:0, and
+       the column mask covers 10 bits for ``COLUMN_BITS`` of 10
+   * - Registers
+     - ``BIST_RESULTm`` returns the first failing address in bits 9:0 in
+       place of a fixed 9-bit field
+   * - Sequencer
+     - The region's step counter is sized from the read count, so that a
+       count sized for 512 locations cannot cut a region short
+
+None of the 19 clock-gate enables depends on a count sized for 512
+locations. Each follows the owner state, a valid pipeline or a single
+event, so the gates cover every cycle to ``T+1031`` unchanged. Synthesis
+gives 32,669 cells (3.1: 32,062), 5,899 flip-flops (5,767) and 536,448 um2
+of standard cells (525,039 um2). The 132 added flip-flops are the wider
+repair fields (66), collars (40), sequencer (10), verdict (7), log (3), AHB
+(2), March controller (2), capture (1) and crossing (1).
+
+16.2 Clock and SRAM budgets
+---------------------------
+
+``clk_core`` runs at 8.70 ns at slow (1.08 V, 125 C) with the uncertainties
+of section 9, 5% on-chip variation, the port budgets in ns and 40 ns scan
+shift. The setup and hold tables of the 1024x64 macro equal those of the
+512x64 macro in section 14.2 to within 0.004 ns. Its clock-to-output at slow
+is 7.16 to 7.58 ns over the table and 7.35 ns at the log's load, 7.71 ns
+with the 5% late derate, against 6.82 ns for the 512x64 log of release 1.0
+on the same basis (section 14.2), so a read loses 0.89 ns to the deeper
+macro.
+
+Every SRAM output goes first into a register beside its macro: the banks'
+read registers, the collars' compare registers and, behind two gates, the
+log's host data register. The worst setup path of every functional pin group
+of every SRAM was listed from the first placement (``make sram-paths``, run
+036) before the floorplan was fixed, as delay from the launching clock pin
+and slack with ideal clocks. The worst of each kind in the kept placement is
+listed below. The BIST pins and the hold paths are not in the list. Sign-off
+covers them, and in the routed layout the BIST inputs keep at least 4.9 ns
+of setup at slow and every SRAM input 0.23 ns of hold at fast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 11 11 37
+
+   * - Path
+     - Delay (ns)
+     - Slack (ns)
+     - Wire (um)
+     - Logic
+   * - Bank DOUT to read or compare register
+     - 7.65 to 7.85
+     - +0.26 to +0.45
+     - 48 to 121
+     - none, or one buffer
+   * - Log DOUT to ``u_log.host_data_q``
+     - 8.20
+     - -0.112
+     - 286
+     - ``a22oi``, ``o21ai``
+   * - Bank write enable to bank 7's ``A_BM``
+     - 7.53
+     - +1.597
+     - 2,381
+     - ``or2`` behind 20 inverters of placement repair
+   * - Capture valid to bank 3's ``A_ADDR``
+     - 6.68
+     - +2.178
+     - 4,537
+     - select ``nand2``, ``o21ai`` and repeaters
+   * - Capture mask to bank 3's ``A_BM``
+     - 3.78
+     - +5.401
+     - 2,334
+     - ``or2`` and repeaters
+   * - Mask slice OR to bank 1's ``A_MEN``
+     - 4.92
+     - +2.873
+     - 2,138
+     - ``nor4``, ``nand4`` and the enable terms
+
+The lead window is derived as in section 14.3, with the SRAM clock a lead
+``L`` ahead of the registers and 0.16 ns of variation on the branches that a
+register and an SRAM do not share. An input path to a macro meets setup when
+``L`` is at most its slack with ideal clocks less 0.16 ns, so each macro has
+an upper edge of its own, set by its worst input path. A read meets setup
+when ``L`` is at least 0.15 ns above its negative slack with ideal clocks.
+The bounds are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 44
+
+   * - Check
+     - Corner
+     - Lead at slow (ns)
+     - Set by
+   * - Input hold
+     - fast
+     - at least 1.10
+     - Data and mask pins on branches of one or two stages, as in section
+       14.3
+   * - Read setup
+     - slow
+     - at least 0.26
+     - The log read, -0.112 ns with ideal clocks
+   * - Input setup
+     - slow
+     - at most 1.44 (bank 7) to 5.02 (log)
+     - Each macro's worst input path: bank 7's mask from the bank write
+       enable (1.44 ns), bank 3's address (2.02 ns), bank 5's address
+       (2.62 ns), and 2.67 ns or more for the rest
+
+The routed lead at every SRAM clock pin must therefore lie between 1.10 ns
+and its macro's own upper edge, 1.44 ns for bank 7. The branch aims at
+1.2 ns. The leads are read on the routed database with sign-off's
+extracted parasitics at slow, one corner a session (``make deep-leads``),
+not from the placement estimate of the branch script nor from the flow's
+clock report, which loads both corners in one session and reads the
+arrivals up to 0.16 ns apart from sign-off's.
+
+16.3 Outline
+------------
+
+The outline is fixed from the derivative's own synthesis at 56% as listed
+below, at 3:2 with the 20 um ring margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells after synthesis (32,669 cells)
+     - 536,448
+   * - Scan flip-flops, 5,899 x 14.5 um2
+     - 85,536
+   * - SRAMs, 9 x 263,946 + 140,184
+     - 2,515,698
+   * - Placed area
+     - 3,137,682
+   * - Core at 56%, 2,900 x 1,933 um
+     - 5,605,700
+   * - Die, 2,940 x 1,973 um
+     - 5,800,620
+
+The die lies 2.2% under the backstop of 5,930,000 um2. Four macro rows a
+column and the 18.86 um gap between rows 1 and 2 stand 1,364.70 um tall,
+which leaves channels A and B 279.68 um tall, and the columns leave a center
+of 1,330.40 um between them. The smallest 3:2 outline that holds the
+columns, 2,658 by 1,772 um with channels of 180 um (about 69% at the
+start), was tried in run 036. It placed at 70.5%, left 4 cells beyond the
+200 um spare reach and ended global routing with 795 tracks of overflow,
+at a placement density of 0.66, against 360 tracks for the 56% outline at
+0.45. Both trials ran before the placer's routability aim of section 16.5,
+and the smaller outline was not tried with it. The 56% outline is taken,
+the starting utilization that the specification fixes, and its die area is
+the goal of the derivative's configuration.
+
+16.4 Floorplan
+--------------
+
+Banks 0 to 7 stand in a west and an east column of four rows. Rows 0 and 1
+face each other across channel A and rows 2 and 3 across channel B, which
+hold each bank's read, clear, write and collar logic and carry its data to
+the center. Bank 8 stands at the north end of the center against the east
+column's keep-out, pins facing south, and the log at the south end of the
+center, pins facing north, with the host data register and log pointer in
+its read strip. The places are listed below (lower left corner, um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+     - Pins face
+   * - Banks 0, 1
+     - (20.16, 22.68), (2,135.04, 22.68)
+     - MX
+     - channel A (north)
+   * - Banks 2, 3
+     - (20.16, 638.82), (2,135.04, 638.82)
+     - R0
+     - channel A (south)
+   * - Banks 4, 5
+     - (20.16, 994.14), (2,135.04, 994.14)
+     - MX
+     - channel B (north)
+   * - Banks 6, 7
+     - (20.16, 1,610.28), (2,135.04, 1,610.28)
+     - R0
+     - channel B (south)
+   * - Bank 8
+     - (1,678.08, 1,610.28)
+     - R0
+     - the center (south)
+   * - Log
+     - (1,077.60, 22.68)
+     - MX
+     - the center (north)
+
+The north edge is open over 834 um between the west column's keep-out and
+bank 8's, above the 550 um that the AHB-Lite and test pins with the register
+file, AHB slave, crossing and March controller need. The lanes, gather,
+repair, sequencer and verdict stage take the middle of the center, and the
+verdict registers its east side. Bank 8 against the west column was tried
+as well (run 036). The gather's crossbar then moved under bank 8 at the
+west side of the center, so bank 8 stays at the east, nearer the verdict
+port.
+
+Capture pins stand on the west edge at the mouths of channels A and B on
+Metal3 and Metal5: banks 0 to 3 in channel A, and banks 4 and 5, the
+capture control, banks 7 and 6 and bank 8's 32 bits (half a bank's share,
+at the top, nearest bank 8) in channel B. Channel B thus holds 300 pins in
+256 um. The verdict pins stand on the east edge at the mouth of channel B,
+and clocks, resets, AHB-Lite and test pins on the north edge over the open
+stretch. The grid is that of section 10 and keeps Metal5, TopMetal1 and
+TopMetal2. Its Metal5 macro straps cross the Metal4 supply pins of all ten
+macros, the two center macros included, and each rail is fed at five taps
+along the north and south edges. The floorplan check holds every pin side,
+keep-out, orientation, the center macros, the open north stretch, chains and
+routing layers.
+
+16.5 Placement and global routing
+---------------------------------
+
+The first placements on the 56% outline ended global routing with 360 to
+416 tracks of overflow, all in one column of the center about 250 um wide
+under bank 8. That column holds the gather's crossbar between the cleared
+read data and the lane registers (4,688 logic cells and 927 repair buffers,
+10 registers). The placer's routing estimate still read the top 1% of its
+bins at 1.095 of its target when it ended, so its cells had swelled only up
+to the full capacity. The placer's routability aim is set to 0.7 of the
+routing capacity (``-routability_target_rc_metric``), which took the
+overflow from 139 tracks at 0.9 to 1 track on one edge at 0.7 (run 036).
+A lower placement density, bank 8 against the west column and more rounds
+of the router's congestion passes did not remove it.
+
+16.6 Clock tree and power
+-------------------------
+
+The clock tree is release 3.1's (section 15.6): clock gates at the
+centroid of their registers, two delay buffers ahead of the register tree,
+and the SRAM branch of size-16 repeaters with each chain's first buffer at
+the root. The six chains serve the two center macros and the four channel
+sides of the columns. The channels part the pins that face each other by
+about 280 um, so a chain's group spans up to 320 um
+(``SRAM_CLOCK_GROUP_SPAN``), and the root buffer drives six chains, inside
+the fanout limit of 8 that ten groups of 250 um had broken. The repairs
+after the tree hold the buffer beside every port (``KEEP_PORT_BUFFERS``),
+because they had removed two of them as cells of their paths.
+
+The power check prices the SRAMs at typical, where the 1024x64 macro takes
+91.8 pJ a read and 110.9 pJ a write and the 1024x32 macro 48.3 and 58.9 pJ,
+about 1.36 times the 512-location set. Release 3.1's March program 2 spends
+84.6 mW in its SRAMs at 7.50 ns (run 033), so the estimate for the
+derivative's March at 8.70 ns is about 99 mW in the SRAMs and 130 mW in all,
+about 1.1% of static drop at release 3.1's 0.0083% per mW, against 1.6%.
+A dense capture cycle writes about 109 mW into the banks. The windows of
+section 15.2 are measured on the derivative's own bench at 8.70 ns (March
+programs, capture, dense capture and idle), judged for power and drop, and
+the configuration takes its peak window.
+
+16.7 Verification
+-----------------
+
+The model and testbench patches apply after release 3.1's and change only
+the region's size and the field widths, and they remove no check. The
+added cases cover locations 512 to 1,023 in capture, repair, verdict and
+log, ``COLUMN_BITS`` of 10 and 11, row and column entries that differ only
+in bit 9, a full log of 1,024 records with ``LOG_COUNT`` 1,024 held over a
+start, March fails captured only above address 511 with their first
+failing address and data, a clear of 1,024 locations timed from its edge,
+each reset alone in mid-traffic with an access in the first cycle after it,
+the log window with ERROR at 0x1000 to 0x1FFC and 0x4000, the ID, and the
+region measured from the sampled ``vd_last`` (1,031 cycles). Each new check
+was seen to fail on a mutated copy of the RTL. The bench runs 12 runs, the
+slowest 2.9 s. Coverage is 99.57% of lines and 99.14% of branches, as in
+release 3.1. The surviving mutants are release 3.1's (``read_addr_q`` and
+``wr_valid_q`` without reset, the crossing's write flag multiplexer and the
+AHB write data register loaded in every cycle), and none lies in the new
+logic.
+
+16.8 Settings by variant
+------------------------
+
+Release 4.0 is flow variant ``deep``. Its settings that differ from those of
+release 3.1 are listed below, and every other setting is that of section
+15.9, at the default period of 8.70 ns. Each new setting keeps the earlier
+releases' value by default, and their final DEFs and filled GDS files stay
+equal to their release digests. Its sign-off configuration,
+``barbel_rfc-deep``, includes the locked limits of the derivative and holds
+goals on the ``clk_core`` period (at most 8.70 ns) and the die area of the
+outline taken (5,800,620 um2, under the backstop of 5,930,000 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 3.1
+     - Release 4.0
+   * - Sources
+     - Release 3.0's, with the power patches
+     - Release 3.1's, with the RTL, model and testbench patches of 1,024
+       locations
+   * - SRAM views (``SRAM_MACROS`` and the flow's views)
+     - 512x64, 512x32
+     - 1024x64, 1024x32
+   * - ``clk_core`` period
+     - 7.50 ns
+     - 8.70 ns
+   * - Die and core
+     - 2,185 x 1,457 um, core 2,145 x 1,417 um
+     - 2,940 x 1,973 um, core 2,900 x 1,933 um
+   * - Rows a column (``FLOORPLAN_ROWS``) and bank 8 (``FLOORPLAN_BANK8``)
+     - 5, west
+     - 4, ``north_east``
+   * - Utilization accepted by the floorplan check
+     - 63% to 73%
+     - 50% to 62%
+   * - Bank 6's mask registers (``PLACE_MASK_BANKS``)
+     - moved below the bank's read strip (6)
+     - where global placement puts them
+   * - Placer's routability aim (``GLOBAL_PLACEMENT_ARGS``)
+     - the placer's own (1.0)
+     - 0.7 of the routing capacity
+   * - SRAM clock lead aim (``SRAM_CLOCK_LEAD``)
+     - 1.1 ns
+     - 1.2 ns
+   * - Height of an SRAM clock group (``SRAM_CLOCK_GROUP_SPAN``)
+     - 250 um
+     - 320 um
+   * - Port buffers through the repairs (``KEEP_PORT_BUFFERS``)
+     - 0
+     - 1
+   * - Power window of the sign-off configuration
+     - March program 2 at 7.50 ns
+     - March program 2 at 8.70 ns, 84,542.250 to 191,500.050 ns
+
+16.9 Measured figures
+---------------------
+
+The figures of release 4.0 come from its recording sign-off run (run 037)
+and are listed below against release 3.1 (run 033). Power figures are
+estimates of the power check at the typical corner, with the SRAMs priced
+from their Liberty and without glitch power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1
+     - Release 4.0
+   * - ``clk_core`` period
+     - 7.50 ns
+     - 8.70 ns
+   * - Cells after synthesis (sign-off's count)
+     - 32,052
+     - 32,659
+   * - Die
+     - 2,185 x 1,457 um, 3,183,545 um2
+     - 2,940 x 1,973 um, 5,800,620 um2
+   * - Utilization routed
+     - 70.4%
+     - 58.0%
+   * - Setup, hold at sign-off, every mode
+     - +0.152, +0.085 ns
+     - +0.937, +0.066 ns
+   * - Flow's setup on extracted wires against sign-off's
+     - +0.124 against +0.152 ns
+     - +0.893 against +0.937 ns
+   * - Global-route overflow after repair
+     - 15,418 tracks on 9,529 edges
+     - 1 track on 1 edge
+   * - Routed SRAM clock leads at slow, sign-off's parasitics
+     - 1.151 to 1.447 ns (flow's clock report)
+     - 1.157 to 1.461 ns, each inside its window
+   * - Register tree mean arrival at slow, sign-off
+     - 1.929 ns
+     - 2.022 ns
+   * - Hold buffers in the final netlist
+     - 300
+     - 190
+   * - Peak, March program 2
+     - 118.98 mW, drop 0.986%
+     - 124.09 mW, drop 1.016%
+   * - Capture window
+     - 50.69 mW, drop 0.460%
+     - 54.62 mW, drop 0.466%
+   * - Dense capture window
+     - 90.08 mW, drop 0.744%
+     - 99.39 mW, drop 0.826%
+   * - Energy of one region, capture window
+     - 391.9 nJ (512 locations)
+     - 976.6 nJ (1,024 locations)
+   * - Spare groups, scan
+     - 69 groups, 5,767 flops in 16 chains
+     - 87 groups, 5,899 flops in 16 chains
+   * - DRC, LVS, antenna on the filled GDS
+     - clean
+     - clean
+
+The setup margin of release 4.0 at sign-off is 0.937 ns at 8.70 ns, on
+the log read from ``A_DOUT[15]`` into ``u_log.host_data_q[15]``, the path
+that section 16.2 names as the tight read. The 32 least endpoints are all
+host data bits of the log read, within 0.23 ns of it. The log's clock leads the register tree
+by 1.461 ns, which this path gains. The share that each setting takes from
+the margin (the downsizing on the global routes, the register tree's delay
+buffers, the placer's routability aim) was not measured apart in this
+release. The peak of 124.09 mW lies 5% under the estimate of about
+130 mW (section 16.6), and its drop of 1.016% leaves 0.58% to the
+specification's limit of 1.6%.

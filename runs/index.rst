@@ -375,3 +375,23 @@ utilization counts cells and SRAMs over the core.
      -
      -
      - 035_grade_figures.rst
+   * - 036
+     - 85d83df to 6182916
+     - global routing of release 4.0's outline and placement trials (``deep_t0`` to ``deep_t12``)
+     - +0.98 to +1.20 (global route)
+     - 0
+     -
+     - 360 tracks (0.45 density) to 1 track (routability aim 0.7); 795 on the smaller outline
+     -
+     - 536,448 after synthesis (57.5% placed)
+     - 036_deep_outline.rst
+   * - 037
+     - 815d842 (layout), 98b06aa (record)
+     - recording sign-off run of release 4.0 (SIGNOFF PASS barbel_rfc-deep, 29 passed)
+     - +0.937
+     - 0
+     - +0.066
+     - 1 track over, with free tracks
+     - 0 (DRC deck)
+     - 725,112 (58.0%)
+     - 037_deep_signoff.rst
