@@ -2361,6 +2361,9 @@ from their Liberty and without glitch power.
    * - Dense capture window
      - 90.08 mW, drop 0.744%
      - 99.39 mW, drop 0.826%
+   * - Idle (clock running, block programmed, no traffic)
+     - 5.99 mW, drop 0.114%
+     - 5.53 mW, drop 0.103%
    * - Energy of one region, capture window
      - 391.9 nJ (512 locations)
      - 976.6 nJ (1,024 locations)

@@ -11,18 +11,34 @@ uncorrectable locations are logged in a tenth SRAM for the host, which
 reaches the block over AHB-Lite. A programmable March controller tests all
 ten SRAMs through their BIST ports.
 
-![Signed layout of release 3.1](doc/layout_lowpower.png)
+![Layout of release 4.0](doc/layout_deep.png)
 
-The picture shows the signed, routed block of release 3.1 (run 033), 2,185
-by 1,457 um: ten SRAMs in two facing columns of five rows, the lanes in the
-center, and each bank's read logic in the channels between facing rows.
-Releases 2.0 and 3.0 have the same outline and arrangement
-([doc/layout_compact.png](doc/layout_compact.png), run 020, and
-[doc/layout_fast.png](doc/layout_fast.png), run 028). Releases 1.0 and 1.1
-have it on a die of 2,385 by 1,590 um ([doc/layout.png](doc/layout.png),
-run 012), with bank 8 beside the center.
+The picture shows the routed block of release 4.0 (run 037), 2,940 by
+1,973 um: eight banks of 1,024 locations in two columns of four rows facing
+each other across channels A and B, bank 8 at the north end of the center
+beside the open stretch of the north edge, the log SRAM at its south end,
+and the lanes in between. Release 3.1 ([doc/layout_lowpower.png](doc/layout_lowpower.png),
+run 033), 2.0 ([doc/layout_compact.png](doc/layout_compact.png), run 020)
+and 3.0 ([doc/layout_fast.png](doc/layout_fast.png), run 028) have ten
+512-location SRAMs in two facing columns of five rows on a die of 2,185 by
+1,457 um. Releases 1.0 and 1.1 have them on a die of 2,385 by 1,590 um
+([doc/layout.png](doc/layout.png), run 012), with bank 8 beside the center.
 
 ## Releases
+
+Release 4.0 is a derivative for regions of 1,024 burst locations, twice the
+region of every earlier release, so the host loads and reads out a region
+half as often (Barbel-RFC specification, section 16). The bitmap is eight
+1024x64 and one 1024x32 macro and the log one 1024x64 macro. The function
+is release 3.1's at `clk_core` of 8.70 ns, with 10-bit locations, a region
+of 1,031 cycles, a log window at 0x2000 and ID 0x5246_4401 (interface,
+section 9). Its sources are 3.1's with three more patches (`deep/`), and it
+is laid out afresh as flow variant `deep` on an outline of its own at 56%,
+2,940 by 1,973 um, with four macro rows a column and bank 8 and the log in
+the center. Its recording sign-off run gave `SIGNOFF PASS barbel_rfc-deep:
+29 passed`, with setup +0.937 ns and hold +0.066 ns at 8.70 ns and a peak of
+124.09 mW (run 037, `runs/037_deep_signoff.rst`); run 036 holds the outline
+and placement trials. Release 4.0 is commit `98b06aa` (tag `v4.0`).
 
 Release 3.1 is release 3.0 with its power recovered: the same function,
 ports, port budgets, `clk_core` at 7.50 ns and compact outline (Barbel-RFC
@@ -105,39 +121,43 @@ that changes the 1.0 database.
 | 2.0 | `make compact`, then `make compact-views` | `signoff/barbel_rfc_compact.toml` | `build/compact/views/` |
 | 3.0 | `make fast`, then `make fast-views` | `signoff/barbel_rfc_fast.toml` | `build/fast/views/` |
 | 3.1 | `make lowpower`, then `make lowpower-views` | `signoff/barbel_rfc_lowpower.toml` | `build/lowpower/views/` |
+| 4.0 | `make deep`, then `make deep-views` | `signoff/barbel_rfc_deep.toml` | `build/deep/views/` |
 
-`make signoff` builds all five side by side and runs the five sign-offs
-with every own check, two sign-off runs at a time. It also compares the
-final DEFs and filled GDS files of 1.0, 1.1, 2.0 and 3.0 with those of their
+`make signoff` builds all six side by side and runs the six sign-offs with
+every own check, two sign-off runs at a time. It also compares the final
+DEFs and filled GDS files of 1.0, 1.1, 2.0, 3.0 and 3.1 with those of their
 release runs (`runs/release_digests.txt`).
 
 ## Status
 
-Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are **signed off**. The figures below
-come from run 034, the release run of 3.1 from a clean checkout of
-`7687c09`, and equal those of the recording runs 012 (1.0), 014 (1.1), 020
-(2.0), 028 (3.0) and 033 (3.1), with the windowed power of run 030.
+Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are **signed off**. The figures of
+1.0 to 3.1 below come from run 034, the release run of 3.1 from a clean
+checkout of `7687c09`, and equal those of the recording runs 012 (1.0), 014
+(1.1), 020 (2.0), 028 (3.0) and 033 (3.1), with the windowed power of run
+030. Release 4.0's figures come from its recording run 037 at `98b06aa`,
+which gave `SIGNOFF PASS barbel_rfc-deep: 29 passed` with every own check
+passing on its layout. RELEASE40_STATUS
 
-| Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 | 3.1 |
-|---|---|---|---|---|---|---|
-| Planned size | about 32,000 cells (ceiling 64,000) | 31,924 cells, `LANES = 4` | same layout, 9 spare cells in use | 31,723 cells, `LANES = 4` | 31,815 cells, `LANES = 4` | 32,052 cells, `LANES = 4` |
-| Outline | 3:2, die area at most 3,792,150 um2 (2.0: at most 3,337,000) | 2,385 x 1,590 um | same | 2,185 x 1,457 um, 3,183,545 um2 | same as 2.0 | same as 2.0 |
-| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.498 ns, TNS 0 | +1.460 ns, TNS 0 | +0.313 ns, TNS 0 | +0.607 ns at 7.50 ns, TNS 0 | +0.152 ns at 7.50 ns, TNS 0 |
-| Hold, every mode and corner, 50 ps | >= 0 | +0.056 ns (fast) | +0.056 ns (fast) | +0.064 ns (fast) | +0.080 ns (fast) | +0.085 ns (fast) |
-| Recovery and removal | >= 0 | every mode and corner | every mode and corner | every mode and corner | every mode and corner | every mode and corner |
-| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 5 cycles | 5 cycles | 5 cycles at 7.50 ns | 5 cycles at 7.50 ns |
-| Region cycles | at most 2048 / LANES + 8 = 520 | 519 | 519 | 519 | 519 | 519 |
-| Starting utilization | 56% (2.0: 64% or a sound smaller outline) | 56.2% after synthesis and scan, 58.4% routed | same | 67.0% after synthesis and scan, 70.3% routed | 69.4% placed, 70.2% routed | 70.4% routed |
-| Static IR drop | 1.6% at the peak, and in each judged window | 1.177% at 132.7 mW (March window), capture 0.702%, idle 0.216% | same as 1.0 | 1.189% at 135.0 mW, capture 0.711%, idle 0.230% | 1.371% at 158.6 mW, capture 0.837%, idle 0.269% | 0.986% at 119.0 mW, capture 0.460%, dense 0.744%, idle 0.114% |
-| Peak power (estimate, run 030 and 033) | largest full-rate window | March C- 132.7 mW (whole run 90.6 mW) | 132.7 mW | 135.0 mW (whole run 91.9 mW) | 158.6 mW (whole run 108.1 mW) | 119.0 mW, 25.0% below 3.0 (goal at most 142.7 mW) |
-| Idle and capture window (estimate) | 3.1: idle at least 50% and capture lower than 3.0 | 18.0 mW, 80.3 mW | same as 1.0 | 18.0 mW, 80.6 mW | 21.9 mW, 94.5 mW | 6.0 mW (-72.6%), 50.7 mW (-46.3%) |
-| Spare cells | every logic instance within 200 um of a group | 75 groups | 75 groups, 9 cells used by ECO 1 | 67 groups, none used | 69 groups, none used | 69 groups, none used |
-| Scan | 16 chains, every functional flop | 5,748 of 5,748 flops, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,767 of 5,767, shift passes |
-| Testbench | every run passes | 12 of 12 on RTL and both netlists | 12 of 12, with REGION_FAIL checks | 12 of 12, with REGION_FAIL checks | 12 of 12 at 7.50 ns, with REGION_FAIL checks | 12 runs (15 tests) at 7.50 ns, with the port cases of the gates |
-| Coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20, and 12 of 12 in the new logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0 (21 nets rerouted) | | | |
-| DRC, LVS, antenna on the filled GDS | clean | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met, stricter antenna deck in run 034 |
+| Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 | 3.1 | 4.0 |
+|---|---|---|---|---|---|---|---|
+| Planned size | about 32,000 cells (ceiling 64,000) | 31,924 cells, `LANES = 4` | same layout, 9 spare cells in use | 31,723 cells, `LANES = 4` | 31,815 cells, `LANES = 4` | 32,052 cells, `LANES = 4` | 32,659 cells, `LANES = 4` (about 33,000, ceiling 66,000) |
+| Outline | 3:2, die area at most 3,792,150 um2 (2.0: at most 3,337,000) | 2,385 x 1,590 um | same | 2,185 x 1,457 um, 3,183,545 um2 | same as 2.0 | same as 2.0 | 2,940 x 1,973 um, 5,800,620 um2 (at most 5,930,000) |
+| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.498 ns, TNS 0 | +1.460 ns, TNS 0 | +0.313 ns, TNS 0 | +0.607 ns at 7.50 ns, TNS 0 | +0.152 ns at 7.50 ns, TNS 0 | +0.937 ns at 8.70 ns, TNS 0 |
+| Hold, every mode and corner, 50 ps | >= 0 | +0.056 ns (fast) | +0.056 ns (fast) | +0.064 ns (fast) | +0.080 ns (fast) | +0.085 ns (fast) | +0.066 ns (fast) |
+| Recovery and removal | >= 0 | every mode and corner | every mode and corner | every mode and corner | every mode and corner | every mode and corner | every mode and corner |
+| Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 5 cycles | 5 cycles | 5 cycles at 7.50 ns | 5 cycles at 7.50 ns | 5 cycles |
+| Region cycles | at most 2048 / LANES + 8 = 520 | 519 | 519 | 519 | 519 | 519 | 1,031 (at most 4096 / LANES + 8 = 1,032) |
+| Starting utilization | 56% (2.0: 64% or a sound smaller outline) | 56.2% after synthesis and scan, 58.4% routed | same | 67.0% after synthesis and scan, 70.3% routed | 69.4% placed, 70.2% routed | 70.4% routed | 56.0% after synthesis and scan, 58.0% routed |
+| Static IR drop | 1.6% at the peak, and in each judged window | 1.177% at 132.7 mW (March window), capture 0.702%, idle 0.216% | same as 1.0 | 1.189% at 135.0 mW, capture 0.711%, idle 0.230% | 1.371% at 158.6 mW, capture 0.837%, idle 0.269% | 0.986% at 119.0 mW, capture 0.460%, dense 0.744%, idle 0.114% | 1.016% at 124.1 mW (March window), capture 0.466%, dense 0.826%, idle 0.103% |
+| Peak power (estimate, run 030 and 033) | largest full-rate window | March C- 132.7 mW (whole run 90.6 mW) | 132.7 mW | 135.0 mW (whole run 91.9 mW) | 158.6 mW (whole run 108.1 mW) | 119.0 mW, 25.0% below 3.0 (goal at most 142.7 mW) | March C- 124.1 mW (run 037) |
+| Idle and capture window (estimate) | 3.1: idle at least 50% and capture lower than 3.0 | 18.0 mW, 80.3 mW | same as 1.0 | 18.0 mW, 80.6 mW | 21.9 mW, 94.5 mW | 6.0 mW (-72.6%), 50.7 mW (-46.3%) | 5.5 mW, 54.6 mW |
+| Spare cells | every logic instance within 200 um of a group | 75 groups | 75 groups, 9 cells used by ECO 1 | 67 groups, none used | 69 groups, none used | 69 groups, none used | 87 groups, none used |
+| Scan | 16 chains, every functional flop | 5,748 of 5,748 flops, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,767 of 5,767, shift passes | 5,899 of 5,899, shift passes |
+| Testbench | every run passes | 12 of 12 on RTL and both netlists | 12 of 12, with REGION_FAIL checks | 12 of 12, with REGION_FAIL checks | 12 of 12 at 7.50 ns, with REGION_FAIL checks | 12 runs (15 tests) at 7.50 ns, with the port cases of the gates | 12 runs at 8.70 ns, with the cases of locations 512 to 1,023 |
+| Coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20, and 12 of 12 in the new logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0 (21 nets rerouted) | | | | |
+| DRC, LVS, antenna on the filled GDS | clean | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met, stricter antenna deck in run 034 | clean, density met, stricter antenna deck 0 markers |
 
 What is closed: the specification, the interface document and the review
 table; the reference model, the RTL of every unit and the testbench; the
@@ -149,7 +169,10 @@ patches and flow levers, meeting every power target; the windowed peak
 power and drop of every release; the whole sign-off run of all five
 releases (run 034); the own scan, four-state reset, netlist March,
 floorplan, density, power-window, period and spare-map checks; and the
-hand-off views of all five releases with their read-back.
+hand-off views of all five releases with their read-back; release 4.0
+with its patches, its outline from its own synthesis, its flow variant, its
+recording sign-off run and every own check on it (run 037); and review row
+F4, whose figures were measured again on the release databases (run 035).
 
 What is open: the three-lane build, a sizing option, misses its throughput
 bound by design (1,031 cycles a region against 690) and stands as an open
@@ -168,7 +191,16 @@ gates' test enable stays `test_mode` (review row Q5). The block has a
 single level, so flat timing across a hierarchy does not apply. Release 2.0
 keeps 0.31 ns of setup margin and release 3.1 0.15 ns. Review row F4 is
 closed by run 035, which measured the remaining figures of the grade section
-on the release databases.
+on the release databases. Release 4.0 starts detailed routing with one
+track of global-route overflow on one edge in the gather's crossbar, after
+four attempts (run 036); it stands in `signoff/pending`, and the router
+finished with 0 violations. Its smaller 3:2 outline overflowed by 795 tracks
+before the placer's routability aim existed and was not tried with it. The
+share of its setup margin that each flow setting takes was not measured
+apart. The flow's own clock report loads both corners in one session and
+reads arrivals up to 0.16 ns apart from sign-off's one-corner timing (run
+035), so release 4.0's SRAM leads are judged by `make deep-leads` on
+sign-off's parasitics.
 
 ### RTL freeze
 
@@ -183,10 +215,10 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0, 3.0 and 3.1 their placement, floorplan check, equivalence and early sign-off, release 3.1's patches with its lock, design and bench, and the period check. It took 12 minutes from a clean clone with an empty HOME at `4eb4d28` (23 passed, 1 open) |
+| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0, 3.0, 3.1 and 4.0 their placement, floorplan check, equivalence and early sign-off, the patches of 3.1 and 4.0 with their lock, design and bench, and the period check. It took 10 minutes from a clean clone with an empty HOME at `82663ad` (28 passed, 1 open) |
 | `make place` | Synthesis, scan, floorplan, power grid, placement and reset trees |
 | `make fill` | Clock trees, routing, the ECO stage, finishing and the filled GDS |
-| `make signoff` | The five releases to their filled GDS, built side by side, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off or power runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log`, `build/signoff_fast.log` and `build/signoff_lowpower.log`); `RELEASE=1` runs the release bars instead. It took 146 minutes, with at most 29,329 MB of memory in use, on a 48 GB machine with no swap file (run 034) |
+| `make signoff` | The six releases to their filled GDS, built side by side, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off or power runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log`, `build/signoff_fast.log`, `build/signoff_lowpower.log` and `build/signoff_deep.log`); `RELEASE=1` runs the release bars instead. With five releases it took 146 minutes, with at most 29,329 MB of memory in use, on a 48 GB machine with no swap file (run 034) |
 | `make views` | The hand-off views of 1.0 in `build/views/` (GDS, netlists, SPEF, SDC, LEF, Liberty), and `make views-readback` reads them back |
 | `make spare-map` | The spare-cell map of 1.0 in `build/spare_map.csv` |
 | `make eco1` | Release 1.1: the patched sources, their synthesis, ECO 1 on the final 1.0 database, and its filled GDS |
@@ -197,9 +229,13 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `make fast-views`, `make fast-spare-map`, `make fast-antenna-strict` | The hand-off views of 3.0 with their read-back, its spare-cell map, and the kit's stricter antenna deck on its filled GDS; any other target runs on 3.0 with `VARIANT=fast` |
 | `make lowpower` | Release 3.1: the sources with the power patches, their synthesis at 7.50 ns and the whole flow in variant `lowpower` to its filled GDS |
 | `make lowpower-views`, `make lowpower-spare-map`, `make lowpower-antenna-strict` | The hand-off views of 3.1 with their read-back, its spare-cell map, and the stricter antenna deck; any other target runs on 3.1 with `VARIANT=lowpower` |
+| `make deep` | Release 4.0: the sources with the 1,024-location patches, their synthesis and the whole flow in variant `deep` on its own outline to its filled GDS |
+| `make deep-views`, `make deep-spare-map`, `make deep-antenna-strict` | The hand-off views of 4.0 with their read-back, its spare-cell map, and the stricter antenna deck; any other target runs on 4.0 with `VARIANT=deep` |
+| `make sram-paths`, `make deep-leads` | The worst read and input path of every SRAM pin group of a placement, and release 4.0's SRAM clock leads on its sign-off parasitics against each macro's window |
+| `make grade-figures` | The figures of the grade section read on the release databases, one corner a session |
 | `make clock-tree-report` | Levels, buffers and insertion delay of the clock tree behind every gate |
 | `make check-period` | The `clk_core` period of every mode of every configuration, as sign-off reads it |
-| `make release-digests` | Compares the final DEFs and filled GDS files of 1.0, 1.1, 2.0 and 3.0 with those of their release runs |
+| `make release-digests` | Compares the final DEFs and filled GDS files of 1.0, 1.1, 2.0, 3.0 and 3.1 with those of their release runs |
 | `make eco-mutants`, `make antenna-strict` | Mutants of the new logic, and the kit's stricter antenna deck on the filled GDS of 1.1 |
 | `make power-workloads` | Power of every full-rate window (capture, each March program, dense capture, idle) and the drop of the judged ones; fails unless the configuration's power window is the peak |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
@@ -225,6 +261,7 @@ equivalence tools, their versions and which one runs each step are listed in
 | `flow/` | Flow settings and layout scripts (floorplan, pins, grid, scan, reset trees, spares, ECO stage, fill, views) |
 | `eco/` | ECO 1: patches of the RTL, model and testbench, the metal-only script and its make include |
 | `lowpower/` | Release 3.1: the clock-gating patch of the RTL, the testbench patch and their make include |
+| `deep/` | Release 4.0: the 1,024-location patches of the RTL, model and testbench and their make include |
 | `scripts/`, `tests/cases/` | Own checks and the bad inputs that each is seen to fail on |
 | `signoff/` | Sign-off configuration, the locked limits and the open rows |
 | `runs/` | Run table (`runs/index.rst`), a record of each run that decided something, and the recorded sign-off figures |
