@@ -135,8 +135,10 @@ Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are **signed off**. The figures of
 checkout of `7687c09`, and equal those of the recording runs 012 (1.0), 014
 (1.1), 020 (2.0), 028 (3.0) and 033 (3.1), with the windowed power of run
 030. Release 4.0's figures come from its recording run 037 at `98b06aa`,
-which gave `SIGNOFF PASS barbel_rfc-deep: 29 passed` with every own check
-passing on its layout. RELEASE40_STATUS
+which gave `SIGNOFF PASS barbel_rfc-deep: 29 passed`. Every own check
+passed on its layout, the four-state reset check after its bench took the
+10-bit location (run 037). Its release run from a clean checkout of
+`98b06aa` is run 038.
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 | 3.1 | 4.0 |
 |---|---|---|---|---|---|---|---|
