@@ -494,7 +494,7 @@ signoff:
 	    "$$(sort -n $(BUILD)/signoff_memory.txt | tail -1) MB"; \
 	exit $$status
 
-# Releases 1.0 to 3.1 rebuild exactly: their final DEFs and filled
+# Releases 1.0 to 4.0 rebuild exactly: their final DEFs and filled
 # GDS files must equal those of their release runs.
 DIGESTS_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc
 
