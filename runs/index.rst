@@ -395,3 +395,13 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 725,112 (58.0%)
      - 037_deep_signoff.rst
+   * - 038
+     - 98b06aa
+     - release run of 4.0, clean checkout (SIGNOFF PASS with ``--release`` for 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0)
+     - +0.937 (4.0)
+     - 0
+     - +0.066 (4.0)
+     - 1 track over, with free tracks (4.0)
+     - 0 (DRC deck)
+     - 725,112 (58.0%, 4.0)
+     - 038_release_4_0.rst

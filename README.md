@@ -38,7 +38,8 @@ is laid out afresh as flow variant `deep` on an outline of its own at 56%,
 the center. Its recording sign-off run gave `SIGNOFF PASS barbel_rfc-deep:
 29 passed`, with setup +0.937 ns and hold +0.066 ns at 8.70 ns and a peak of
 124.09 mW (run 037, `runs/037_deep_signoff.rst`); run 036 holds the outline
-and placement trials. Release 4.0 is commit `98b06aa` (tag `v4.0`).
+and placement trials. Release 4.0 is commit `98b06aa` (tag `v4.0`), and
+its release run is run 038.
 
 Release 3.1 is release 3.0 with its power recovered: the same function,
 ports, port budgets, `clk_core` at 7.50 ns and compact outline (Barbel-RFC
@@ -130,15 +131,19 @@ release runs (`runs/release_digests.txt`).
 
 ## Status
 
-Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are **signed off**. The figures of
+Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 are **signed off**. The figures of
 1.0 to 3.1 below come from run 034, the release run of 3.1 from a clean
 checkout of `7687c09`, and equal those of the recording runs 012 (1.0), 014
 (1.1), 020 (2.0), 028 (3.0) and 033 (3.1), with the windowed power of run
 030. Release 4.0's figures come from its recording run 037 at `98b06aa`,
 which gave `SIGNOFF PASS barbel_rfc-deep: 29 passed`. Every own check
 passed on its layout, the four-state reset check after its bench took the
-10-bit location (run 037). Its release run from a clean checkout of
-`98b06aa` is run 038.
+10-bit location (run 037). From a clean checkout of `98b06aa`,
+`make signoff RELEASE=1` (run 038) rebuilt all six releases and gave
+SIGNOFF PASS with `--release` for `barbel_rfc` (30 passed), `-eco1` (31),
+`-compact` (30), `-fast` (30), `-lowpower` (30) and `-deep` (30), with every
+own check passing on each and 1.0 to 3.1 equal to their release digests, in
+188 minutes at 40,002 MB of memory in use.
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 | 3.1 | 4.0 |
 |---|---|---|---|---|---|---|---|
@@ -220,7 +225,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0, 3.0, 3.1 and 4.0 their placement, floorplan check, equivalence and early sign-off, the patches of 3.1 and 4.0 with their lock, design and bench, and the period check. It took 10 minutes from a clean clone with an empty HOME at `82663ad` (28 passed, 1 open) |
 | `make place` | Synthesis, scan, floorplan, power grid, placement and reset trees |
 | `make fill` | Clock trees, routing, the ECO stage, finishing and the filled GDS |
-| `make signoff` | The six releases to their filled GDS, built side by side, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off or power runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log`, `build/signoff_fast.log`, `build/signoff_lowpower.log` and `build/signoff_deep.log`); `RELEASE=1` runs the release bars instead. With five releases it took 146 minutes, with at most 29,329 MB of memory in use, on a 48 GB machine with no swap file (run 034) |
+| `make signoff` | The six releases to their filled GDS, built side by side, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off or power runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log`, `build/signoff_fast.log`, `build/signoff_lowpower.log` and `build/signoff_deep.log`); `RELEASE=1` runs the release bars instead. It took 188 minutes, with at most 40,002 MB of memory in use, on a 48 GB machine with no swap file (run 038) |
 | `make views` | The hand-off views of 1.0 in `build/views/` (GDS, netlists, SPEF, SDC, LEF, Liberty), and `make views-readback` reads them back |
 | `make spare-map` | The spare-cell map of 1.0 in `build/spare_map.csv` |
 | `make eco1` | Release 1.1: the patched sources, their synthesis, ECO 1 on the final 1.0 database, and its filled GDS |
