@@ -53,5 +53,6 @@ recorded digests. Release 4.0's final DEF (460f107b) and filled GDS
 passed with March program 2 as the peak, its views were read back in 10
 sessions, and the stricter antenna deck found 0 markers.
 
-Not checked: CI was not run again on this commit after run 037's fixes;
-the last clean-clone CI ran at commit 82663ad.
+CI from a clean clone with an empty HOME at commit c085b9d, which adds
+documents and the digests to the release commit, gave ``ci: 28 passed, 1
+open, 0 failed`` in 571 s.

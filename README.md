@@ -222,7 +222,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0, 3.0, 3.1 and 4.0 their placement, floorplan check, equivalence and early sign-off, the patches of 3.1 and 4.0 with their lock, design and bench, and the period check. It took 10 minutes from a clean clone with an empty HOME at `82663ad` (28 passed, 1 open) |
+| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0, 3.0, 3.1 and 4.0 their placement, floorplan check, equivalence and early sign-off, the patches of 3.1 and 4.0 with their lock, design and bench, and the period check. It took 10 minutes from a clean clone with an empty HOME at `c085b9d` (28 passed, 1 open) |
 | `make place` | Synthesis, scan, floorplan, power grid, placement and reset trees |
 | `make fill` | Clock trees, routing, the ECO stage, finishing and the filled GDS |
 | `make signoff` | The six releases to their filled GDS, built side by side, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off or power runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log`, `build/signoff_fast.log`, `build/signoff_lowpower.log` and `build/signoff_deep.log`); `RELEASE=1` runs the release bars instead. It took 188 minutes, with at most 40,002 MB of memory in use, on a 48 GB machine with no swap file (run 038) |
