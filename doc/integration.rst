@@ -1009,6 +1009,8 @@ recording sign-off run (run 037). What differs at the boundary from release
 * The log window moves to 0x2000 to 0x3FFC, 0x1000 to 0x1FFC answers ERROR,
   ``LOG_COUNT`` counts to 1,024, and the ID reads 0x5246_4401. A host that
   reads the ID can tell the derivative from the 512-location releases.
+* Every clear takes 1,024 cycles, and ``BIST_RESULTm`` holds the first
+  failing address in bits 9:0.
 * ``clk_core`` runs at 8.70 ns, as in releases 1.0 to 2.0, with the same
   port budgets in ns.
 * The die is 2,940 by 1,973 um (5,800,620 um2), a core of 2,900 by 1,933 um

@@ -107,7 +107,7 @@ All inputs of one interface are sampled on the rising edge of its clock.
      - out
      - 1
      - clk_core
-     - Marks the verdict of location 511
+     - High only with the verdict of location 511
    * - ``ahb_hresetn``
      - in
      - 1
@@ -191,13 +191,14 @@ All inputs of one interface are sampled on the rising edge of its clock.
 ----------------
 
 A fail word is accepted at a ``clk_core`` edge where ``cap_valid`` and
-``cap_ready`` are both high. ``cap_ready`` is a register output. It is high
-only while the bitmap owner is idle, the bitmap is valid (section 5.3) and the
-core is out of reset, so an accepted word is never lost. An accepted word is
-written one cycle later into all nine banks with the SRAM bit mask equal to
-``cap_fail`` and all data inputs at 1, so a bit once set stays set until the
-next clear. Words may be accepted in every cycle, and any order of addresses,
-repeats included, is allowed.
+``cap_ready`` are both high. ``cap_ready`` is a register output. It equals
+``vd_ready`` in every cycle and is high exactly while the bitmap owner is
+idle, the bitmap is valid (section 5.3) and the core is out of reset, so an
+accepted word is never lost. An accepted word is written one cycle later into
+all nine banks with the SRAM bit mask equal to ``cap_fail`` and all data
+inputs at 1, so a bit once set stays set until the next clear. Words may be
+accepted in every cycle, and any order of addresses, repeats included, is
+allowed.
 
 2.3 Verdict port
 ----------------
@@ -227,9 +228,11 @@ transfer with ``ahb_hsize`` other than 2, an unaligned address, or an address
 that no register decodes is answered with a two-cycle ERROR response and has
 no effect. IDLE and BUSY transfers get a zero-wait OKAY response. Every
 register access is carried to ``clk_core`` by a four-phase handshake, so an
-OKAY response takes several ``hclk`` cycles (about 4 to 6). Write data is
-taken in the data phase as usual, and the address phase of the next transfer
-is accepted only after ``ahb_hreadyout`` has been high.
+OKAY response completes 6 to 7 ``hclk`` cycles after the address phase (a log
+read 8), and up to 2 cycles later when the transfer directly follows another.
+Write data is taken in the data phase as usual, and the address phase of the
+next transfer is accepted only after ``ahb_hreadyout`` has been high.
+``ahb_hreadyout`` is high whenever the slave has no data phase in progress.
 
 3 Register map
 ==============
@@ -387,8 +390,7 @@ ERROR and has no effect. A write of 0 is an OKAY no-op.
    * - 7
      - BIST_DONE
      - RO
-     - The last March program has finished. Cleared by BIST_START and by a
-       core reset
+     - The last March program has finished. Cleared by a core reset
    * - 8
      - BIST_FAIL
      - RO
@@ -400,6 +402,14 @@ ERROR and has no effect. A write of 0 is an OKAY no-op.
        an uncorrectable codeword. Set at that location's E5 edge, held log
        or not, and cleared by a start and by a core reset (ECO 1, section
        8.1). Reads 0 in release 1.0
+
+START_IGNORED is set at the edge that samples the refused start, which for a
+host START is its access edge (section 8.1), and LOG_RELEASE clears LOG_HELD
+at its access edge. For a start accepted at edge ``T``, LOG_OVERRUN is set, or
+LOG_COUNT returns to 0 in a restart, at ``T+1``, and the record of location
+``a`` is written at ``T+8+a``, which adds one to LOG_COUNT and sets LOG_HELD.
+BIST_DONE is cleared at the edge that takes BIST_START and set at the edge
+that ends the program, and LOG_COUNT is 0 from the edge after BIST_START.
 
 3.4 GEOMETRY (0x000C) and CLASSIFY (0x0010)
 -------------------------------------------
@@ -491,9 +501,9 @@ short list of operations, and a data background is chosen once.
      - Field
    * - BIST_CONFIG
      - 3:0
-     - ``ELEMENTS``, 0 to 8. Values above 8 act as 8. With 0, BIST_START
-       finishes at once with no fail, and still counts as a March program
-       for the bitmap and the log (section 5.3)
+     - ``ELEMENTS``, 0 to 8. Values above 8 act as 8 and read back as
+       written. With 0, BIST_START finishes at once with no fail, and still
+       counts as a March program for the bitmap and the log (section 5.3)
    * - BIST_CONFIG
      - 5:4
      - ``BACKGROUND``: 0 solid, 1 checkerboard, 2 row stripe, 3 column stripe
@@ -513,7 +523,8 @@ The background word ``D(a)`` of address ``a`` has bit ``i`` equal to 0
 (column stripe). The 32-bit bank uses bits 31:0. A write stores ``D(a)`` or
 its inverse into every bit. A read compares the whole word with ``D(a)`` or
 its inverse. The operations of an element run on one address in consecutive
-cycles before the address moves on, one operation per cycle.
+cycles before the address moves on, one operation per cycle. BIST_CONFIG and
+BIST_ELEMENT0 to 7 reset to 0.
 
 3.9 BIST results (0x0240 to 0x02CC)
 -----------------------------------
@@ -521,10 +532,11 @@ cycles before the address moves on, one operation per cycle.
 Macro ``m`` is bank ``m`` for ``m`` from 0 to 8 and the log SRAM for
 ``m = 9``. BIST_RESULTm bit 31 is the sticky fail flag and bits 8:0 the first
 failing address. BIST_DATAm is two words at ``0x0280 + 8m`` (bits 31:0) and
-``0x0284 + 8m`` (bits 63:32) holding the read data of the first failing
-read, as read. All of them are cleared by BIST_START and keep their values
-over a core reset. They have no reset of their own, so they and
-STATUS.BIST_FAIL are not defined until the first March program after power-up.
+``0x0284 + 8m`` (bits 63:32) holding the read data of the first failing read,
+as read. For bank 8 the upper word (0x02C4) reads 0. All of them are cleared
+by BIST_START and keep their values over a core reset. They have no reset of
+their own, so they and STATUS.BIST_FAIL are not defined until the first March
+program after power-up.
 
 3.10 Log (0x1000 to 0x1FFC)
 ---------------------------
@@ -560,9 +572,11 @@ domain is in reset. ``cap_ready``, ``vd_ready`` and ``vd_valid`` are low,
 ``vd_start`` and ``cap_valid`` are ignored, and every core register returns
 to its reset value. The bitmap is marked invalid and the log is emptied
 (LOG_COUNT 0, not held, no overrun), because a write cut by the reset may
-have left fails at a wrong location. After release the core first clears the
-bitmap by itself (512 cycles, owner state clear), then raises ``cap_ready``
-and ``vd_ready``.
+have left fails at a wrong location. The core leaves reset at edge ``R+1``,
+where ``R`` is the first ``clk_core`` edge after ``rst_core_n`` rises, starts
+a clear of its own at ``R+2`` (owner state clear, section 5.1) and then
+raises ``cap_ready`` and ``vd_ready``, which are high in the cycle after edge
+``R+515``.
 
 The hclk side learns of a core reset through a synchronizer. A transfer to
 the core that was not acknowledged before the reset is answered with ERROR,
@@ -570,6 +584,9 @@ and so is every new transfer until the core is out of reset and its request
 synchronizer reads low. A request that was still raised when the reset began
 is never taken again after it. A transfer whose acknowledge is cut by a core
 reset is answered with ERROR, even where its write has already taken effect.
+A transfer whose acknowledge the core raised before the reset can still
+complete with OKAY, at most three ``hclk`` cycles after ``rst_core_n`` falls,
+with the data of its access.
 
 4.2 AHB reset
 -------------
@@ -592,10 +609,11 @@ has no effect on the core domain.
 The bitmap owner is busy from the edge that starts a clear, a classification
 or a March program until its last action. For a classification that is the
 last log write at ``T+519``, so ``vd_ready`` is high again in the cycle after
-edge ``T+519`` and a start at ``T+520`` is accepted. For a clear the busy
-period is the 512 write cycles. One busy signal guards configuration writes,
-BIST program writes, starts, CLEAR, BIST_START, LOG_RELEASE and the log
-restart.
+edge ``T+519`` and a start at ``T+520`` is accepted. A clear taken at edge
+``T`` writes location ``a`` at edge ``T+2+a`` and ends at ``T+513``, so
+``vd_ready`` is high again in the cycle after edge ``T+513``. One busy signal
+guards configuration writes, BIST program writes, starts, CLEAR, BIST_START,
+LOG_RELEASE and the log restart.
 
 5.2 Requests in one cycle
 -------------------------
@@ -644,17 +662,23 @@ The outcomes where requests meet are listed below.
    * - Host CLEAR or BIST_START at the edge where an automatic clear would
        start
      - The host command is taken in place of the automatic clear
+   * - ``cap_valid`` at the edge ``T`` that takes BIST_START
+     - A word accepted there (``cap_ready`` high) is written at ``T+1``,
+       before the program's first operation
+   * - STATUS write clearing LOG_OVERRUN or START_IGNORED at the edge that
+       sets it
+     - The bit stays set
 
 5.3 Bitmap validity
 -------------------
 
 The bitmap is valid after a completed clear. A core reset and a March program
 make it invalid, because both leave unknown data in the banks. BITMAP_VALID
-falls at the edge that takes BIST_START or the core reset. Whenever the
-bitmap is invalid and the owner is idle, the core starts a clear by itself,
-so the block always returns to capture after a reset or a March program
-without a host command. A March program also sets LOG_COUNT to 0, because it
-overwrites the log SRAM.
+falls at the edge that starts a clear or takes BIST_START or the core reset,
+and rises at the edge that ends a clear. Whenever the bitmap is invalid and
+the owner is idle, the core starts a clear by itself, so the block always
+returns to capture after a reset or a March program without a host command. A
+March program also sets LOG_COUNT to 0, because it overwrites the log SRAM.
 
 5.4 Log hold
 ------------
@@ -736,6 +760,10 @@ outcomes where a STATUS read meets a change of the flag are listed below.
    * - ``ahb_hresetn`` alone
      - The flag is unchanged
 
+The flag of a classification can be read until the next start edge, so a
+host that reads the flag of every region lets the next start in only after
+it has read STATUS.
+
 9 Release 4.0, 1,024 locations
 ==============================
 
@@ -771,9 +799,12 @@ differences listed below. Every rule of sections 2 to 8 that names location
    * - ``STATUS.REGION_FAIL`` setting edges (section 8.1)
      - ``T+7`` to ``T+518``
      - ``T+7`` to ``T+1030``
-   * - Clear
-     - 512 write cycles
-     - 1,024 write cycles
+   * - Clear (section 5.1)
+     - 512 write cycles, ends at ``T+513``
+     - 1,024 write cycles, ends at ``T+1025``
+   * - ``cap_ready`` and ``vd_ready`` after a core reset (section 4.1)
+     - High in the cycle after edge ``R+515``
+     - High in the cycle after edge ``R+1027``
    * - ``ID`` (0x0000)
      - 0x5246_4301
      - 0x5246_4401

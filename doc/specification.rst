@@ -548,11 +548,11 @@ number. Release 1.1 is release 1.0 with ECO 1.
 12.1 ECO 1, region fail flag
 ----------------------------
 
-The tester's host software summarizes each region by one bit. Under a held
-log a classification writes no records and LOG_COUNT keeps the earlier
-figure, so the 1.0 registers cannot tell whether such a region had an
-uncorrectable location. ECO 1 adds that bit as ``STATUS.REGION_FAIL`` (bit
-9, read-only).
+The tester's host software can summarize a region by one bit, read from STATUS
+before the next classification starts. Under a held log a classification
+writes no records and LOG_COUNT keeps the earlier figure, so the 1.0 registers
+cannot tell whether such a region had an uncorrectable location. ECO 1 adds
+that bit as ``STATUS.REGION_FAIL`` (bit 9, read-only).
 
 ``REGION_FAIL`` is set at edge E5 of every location with at least one
 uncorrectable codeword, which is the edge that forms its log record, whether
