@@ -580,10 +580,16 @@ raises ``cap_ready`` and ``vd_ready``, which are high in the cycle after edge
 
 The hclk side learns of a core reset through a synchronizer. A transfer to
 the core that was not acknowledged before the reset is answered with ERROR,
-and so is every new transfer until the core is out of reset and its request
-synchronizer reads low. A request that was still raised when the reset began
-is never taken again after it. A transfer whose acknowledge is cut by a core
-reset is answered with ERROR, even where its write has already taken effect.
+and so is every new transfer until the core is online again. The core goes
+online only after the hclk side has seen the reset and holds no request, and
+its request synchronizer reads low, so a transfer answered ERROR never runs
+after the reset, and a request that was still raised when the reset began is
+never taken again after it. The first transfer answered normally has its
+address phase 5 or 6 ``hclk`` edges after ``rst_core_n`` rises. Each of the
+three synchronizers on that path can add one cycle where it resolves late,
+so a transfer from the eighth edge on is always taken. A transfer whose
+acknowledge is cut by a core reset is answered with ERROR, even where its
+write has already taken effect.
 A transfer whose acknowledge the core raised before the reset can still
 complete with OKAY, at most three ``hclk`` cycles after ``rst_core_n`` falls,
 with the data of its access.
@@ -802,6 +808,16 @@ differences listed below. Every rule of sections 2 to 8 that names location
    * - Clear (section 5.1)
      - 512 write cycles, ends at ``T+513``
      - 1,024 write cycles, ends at ``T+1025``
+   * - Register transfers after a core reset (section 4.1)
+     - As built, a transfer whose address phase lies inside a core reset of
+       one ``clk_core`` period to one ``hclk`` period, released up to about
+       5 ns after that edge, can be answered ERROR and still run once the
+       core is out of reset (a START then sets START_IGNORED). The first
+       transfer answered normally has its address phase 3 to 5 ``hclk``
+       edges after ``rst_core_n`` rises. Release 1.0 behaves alike
+     - As section 4.1. A transfer answered ERROR never runs after the
+       reset, and the first one answered normally has its address phase 5
+       or 6 ``hclk`` edges after ``rst_core_n`` rises (at most 8)
    * - ``cap_ready`` and ``vd_ready`` after a core reset (section 4.1)
      - High in the cycle after edge ``R+515``
      - High in the cycle after edge ``R+1027``

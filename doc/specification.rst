@@ -1914,7 +1914,8 @@ every earlier release, so the host loads and reads out a region half as
 often. The function is that of release 3.1 (release 1.1's classification
 with ``STATUS.REGION_FAIL``, four lanes, the clock gates and SRAM access
 rules of section 15) at ``clk_core`` of 8.70 ns, laid out afresh on an
-outline of its own. Releases 1.0 to 3.1 keep their layouts byte for byte.
+outline of its own, with the register handshake after a core reset of
+section 16.10. Releases 1.0 to 3.1 keep their layouts byte for byte.
 
 16.1 Macros, region and busy period
 -----------------------------------
@@ -2384,3 +2385,57 @@ buffers, the placer's routability aim) was not measured apart in this
 release. The peak of 124.09 mW lies 5% under the estimate of about
 130 mW (section 16.6), and its drop of 1.016% leaves 0.58% to the
 specification's limit of 1.6%.
+
+16.10 Register handshake after a core reset
+-------------------------------------------
+
+In release 4.0 the core takes no register request after a reset until the
+hclk side has confirmed that it has seen the core offline and holds no
+request. The hclk side keeps an offline acknowledge flag for this. A reset
+synchronizer on ``hclk`` clears it asynchronously as ``rst_core_n`` falls,
+and once that synchronizer releases, the flag is loaded at every ``hclk``
+edge with the slave's synchronized copy of the core's online level low and
+no request raised. The core synchronizes the flag in two flip-flops that
+reset to low, and goes online only when that copy reads high and its
+request synchronizer reads low.
+
+The hclk side decides to raise a request from its copy of the online level,
+which lags a core reset by two or three ``hclk`` edges. A request raised in
+that window is refused with ERROR once the copy reads low, and the core
+must never take it. The flag orders the two decisions as follows.
+
+* The flag cannot be left over from before the reset. It is cleared when the
+  reset asserts and is loaded again only two ``hclk`` edges after the
+  release, from a sample of the online level taken after the reset began.
+  A second reset at any time clears it again, so a confirmation from an
+  earlier reset, or a short online period between two resets that the hclk
+  side has not yet seen, is never used.
+* When the flag rises, no request is raised, and none can be raised before
+  the hclk side reads the core online, which happens only after the core
+  has read the flag. A request raised on the older copy has been refused
+  and lowered at least one ``hclk`` edge before the flag rises.
+* The core reads the request low at or after it reads the flag, so it
+  never takes a refused request. The request synchronizer still resets
+  high, so a request raised before the reset is never taken after it.
+
+Every path is a two-flop synchronizer, a reset synchronizer or a flip-flop
+whose asynchronous clear reaches only a synchronizer in the other domain, so
+no decision after a core reset depends on the ratio of the clocks. The flag costs two ``hclk``
+edges of the reset synchronizer, one of its own and three ``clk_core``
+edges, so the first transfer answered normally after a core reset has its
+address phase 5 or 6 ``hclk`` edges after ``rst_core_n`` rises (3 to 5 in
+releases 1.0 to 3.1), and at most 8 where each synchronizer resolves a cycle
+late (interface document, sections 4.1 and 9).
+
+After ``ahb_hresetn`` the slave raises a request only when its busy
+synchronizer, which resets to busy, reads the core idle. A request raised
+before the AHB reset can still be taken by the core if its synchronizer had
+caught it. The take comes at most two ``clk_core`` periods after the core's
+last sample of the raised request, which is before the reset asserts, and
+the busy level is high from that edge. ``ahb_hresetn`` is timed as an AHB
+input, so it asserts at most 9.0 ns after an ``hclk`` edge and spans the
+next edge, and the slave's first sample after the release comes at least
+40 ns after the edge before the assertion. The slave therefore reads the
+busy level of such a take whenever two ``clk_core`` periods are shorter than
+31 ns, which holds with 13.6 ns to spare at 8.70 ns. This direction is
+unchanged from release 3.1.

@@ -100,6 +100,11 @@ from   = ["u_cdc.busy_q", "u_cdc.ack_q", "u_cdc.online_q"]
 reason = "busy, acknowledge and online levels from the core back to the AHB side"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.offline_ack_q"]
+reason = "offline acknowledge from the AHB side, which the core waits for after each core reset"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.held_index_q", "u_ahb.held_write_q", "u_ahb.held_wdata_q"]
 reason = "held from before the request rises until the acknowledge returns; the core copies them after its request synchronizer"
