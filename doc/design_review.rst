@@ -690,3 +690,62 @@ the macros' Liberty and LEF.
        smaller outline was not tried with the aim. The 56% outline is the
        starting utilization that the specification fixes
      - Run 036
+
+The H rows cover the register handshake after a core reset (specification,
+section 16.10). H1 is the fault of release 4.0 as first delivered, found
+when the block was checked against the interface document. H2 to H4 come
+from a reading of section 16.10 and the interface document's sections 4 and
+6 against the mended RTL by a reviewer who had no part in the change, who
+worked the cases in the simulator with late synchronizer resolution
+modelled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - A host START whose address phase lay inside a core reset of one
+       ``clk_core`` period, released 0.3 ns after that ``hclk`` edge, was
+       answered ERROR and still ran in the automatic clear, setting
+       START_IGNORED. The core went online once its request synchronizer
+       read low, while the hclk side raised the request on its copy of the
+       online level from before the reset and refused it afterwards
+     - high
+     - The core goes online only after an offline acknowledge flag, cleared
+       as the reset asserts, confirms that the hclk side has seen the reset
+       and holds no request. Releases 1.0 to 3.1 stay as built (interface,
+       section 9)
+     - ``test=resets`` (384 STARTs over one or two core resets), run 039
+   * - H2
+     - With ``test_mode`` high the reset synchronizers are bypassed, and a
+       core reset just after the core went online let the flag load from a
+       copy of the online level taken before the reset, so a refused read
+       ran again
+     - low
+     - No change. With ``test_mode`` high the SRAM enables are held off and
+       no function is defined. The interface document, section 6, now says
+       so, and section 16.10 gives the order for ``test_mode`` low only
+     - None. The scan shift check runs with ``test_mode`` high and no
+       transfers
+   * - H3
+     - A core reset that cut a transfer whose request was raised put the
+       first normal answer at the seventh ``hclk`` edge after the release,
+       outside the stated 5 or 6
+     - low
+     - The documents give 5 or 6, or 6 or 7 after such a cut, and at most 8
+     - Derived in section 16.10
+   * - H4
+     - A CLASSIFY write whose request rose just before ``ahb_hresetn`` fell
+       was never taken by the core, while the interface document said that
+       an access requested before the AHB reset still completes. Unchanged
+       since release 1.0
+     - low
+     - The document says that an access the core has taken completes, and
+       a write cut in its data phase may or may not take effect
+     - ``test=resets`` (40 writes cut by a short AHB reset, old or new value
+       read back)

@@ -585,9 +585,10 @@ online only after the hclk side has seen the reset and holds no request, and
 its request synchronizer reads low, so a transfer answered ERROR never runs
 after the reset, and a request that was still raised when the reset began is
 never taken again after it. The first transfer answered normally has its
-address phase 5 or 6 ``hclk`` edges after ``rst_core_n`` rises. Each of the
-three synchronizers on that path can add one cycle where it resolves late,
-so a transfer from the eighth edge on is always taken. A transfer whose
+address phase 5 or 6 ``hclk`` edges after ``rst_core_n`` rises, or 6 or 7
+where the reset cut a transfer whose request was raised. A synchronizer that
+resolves a cycle late can add one edge, and a transfer from the eighth edge
+on is always taken. A transfer whose
 acknowledge is cut by a core reset is answered with ERROR, even where its
 write has already taken effect.
 A transfer whose acknowledge the core raised before the reset can still
@@ -600,9 +601,11 @@ with the data of its access.
 ``ahb_hresetn`` must be low across at least one rising edge of ``hclk``. It
 resets the hclk domain directly: the slave returns to idle
 with ``ahb_hreadyout`` high, and a transfer in its first cycle after the
-release is taken normally. A core access that was already requested before
-the reset still completes in the core (a write takes effect) and its result
-is discarded. The next transfer to the core waits until that access has
+release is taken normally. A core access that the core has taken before
+the reset still completes (a write takes effect) and its result is
+discarded, while one whose request the core had not yet sampled is dropped,
+so a write cut by ``ahb_hresetn`` in its data phase may or may not take
+effect. The next transfer to the core waits until that access has
 finished, so a late acknowledge never completes a new transfer. ``ahb_hresetn``
 has no effect on the core domain.
 
@@ -702,7 +705,8 @@ verdict port as usual, writes no record and sets LOG_OVERRUN.
 With ``test_mode`` high the clock gates pass the clock, the reset
 synchronizers pass ``rst_core_n`` directly and every SRAM enable is held off.
 ``scan_en`` selects the scan path of every flip-flop. There are 16 chains,
-15 on ``clk_core`` and one on ``hclk``.
+15 on ``clk_core`` and one on ``hclk``. Captures, classifications and
+register transfers are defined only with ``test_mode`` low.
 
 7 Three-lane option
 ===================
@@ -817,7 +821,7 @@ differences listed below. Every rule of sections 2 to 8 that names location
        edges after ``rst_core_n`` rises. Release 1.0 behaves alike
      - As section 4.1. A transfer answered ERROR never runs after the
        reset, and the first one answered normally has its address phase 5
-       or 6 ``hclk`` edges after ``rst_core_n`` rises (at most 8)
+       to 7 ``hclk`` edges after ``rst_core_n`` rises (at most 8)
    * - ``cap_ready`` and ``vd_ready`` after a core reset (section 4.1)
      - High in the cycle after edge ``R+515``
      - High in the cycle after edge ``R+1027``

@@ -2420,12 +2420,17 @@ must never take it. The flag orders the two decisions as follows.
 
 Every path is a two-flop synchronizer, a reset synchronizer or a flip-flop
 whose asynchronous clear reaches only a synchronizer in the other domain, so
-no decision after a core reset depends on the ratio of the clocks. The flag costs two ``hclk``
-edges of the reset synchronizer, one of its own and three ``clk_core``
-edges, so the first transfer answered normally after a core reset has its
-address phase 5 or 6 ``hclk`` edges after ``rst_core_n`` rises (3 to 5 in
-releases 1.0 to 3.1), and at most 8 where each synchronizer resolves a cycle
-late (interface document, sections 4.1 and 9).
+no decision after a core reset depends on the ratio of the clocks. The flag
+costs the reset synchronizer's two ``hclk`` edges, one of its own and three
+``clk_core`` edges, so the first transfer answered normally after a core
+reset has its address phase 5 or 6 ``hclk`` edges after ``rst_core_n``
+rises. Where the reset cut a transfer whose request was raised, the refusal
+comes first and the flag one edge later, which gives 6 or 7. A synchronizer
+that resolves a cycle late adds at most one edge, so a transfer from the
+eighth edge on is always taken (interface document, section 4.1). With
+``test_mode`` high the reset synchronizer is bypassed, and the flag can load
+from a copy of the online level taken before the reset, so the order holds
+only with ``test_mode`` low, the only mode in which transfers are defined.
 
 After ``ahb_hresetn`` the slave raises a request only when its busy
 synchronizer, which resets to busy, reads the core idle. A request raised
