@@ -631,10 +631,10 @@ the macros' Liberty and LEF.
        a setup of -0.689 ns, which allows 1.44 ns, so a lead of 1.50 ns at
        bank 7 lay inside the stated window and failed that path
      - medium
-     - Each macro's upper edge is now its own worst input slack with ideal
-       clocks less 0.16 ns, from the kept placement's listing: 1.44 ns for
-       bank 7 and 2.02 to 5.02 ns for the others (section 16.2)
-     - ``make deep-leads`` in the sign-off chain (run 037)
+     - Each macro's upper edge is its own worst input slack with ideal
+       clocks less 0.16 ns, read from the release's placement listing
+       (section 16.2)
+     - ``make deep-leads`` in the sign-off chain (runs 037 and 039)
    * - N2
      - The flow's clock report that the section cited was written before
        the final database was replaced, and on the present database the
@@ -737,8 +737,10 @@ modelled.
        first normal answer at the seventh ``hclk`` edge after the release,
        outside the stated 5 or 6
      - low
-     - The documents give 5 or 6, or 6 or 7 after such a cut, and at most 8
-     - Derived in section 16.10
+     - The documents give 5 or 6, or 6 or 7 where a reset that spans no
+       ``hclk`` edge cut a raised request, and at most 8
+     - ``test=resets`` (the first answer after 128 resets with nothing in
+       flight and 128 that cut a read), section 16.10
    * - H4
      - A CLASSIFY write whose request rose just before ``ahb_hresetn`` fell
        was never taken by the core, while the interface document said that

@@ -586,7 +586,8 @@ its request synchronizer reads low, so a transfer answered ERROR never runs
 after the reset, and a request that was still raised when the reset began is
 never taken again after it. The first transfer answered normally has its
 address phase 5 or 6 ``hclk`` edges after ``rst_core_n`` rises, or 6 or 7
-where the reset cut a transfer whose request was raised. A synchronizer that
+where a reset that spans no ``hclk`` edge cut a transfer whose request was
+raised. A synchronizer that
 resolves a cycle late can add one edge, and a transfer from the eighth edge
 on is always taken. A transfer whose
 acknowledge is cut by a core reset is answered with ERROR, even where its
