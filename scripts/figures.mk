@@ -161,10 +161,17 @@ deep-leads:
 	@grep -E '^tree +mean' $(FIGURES_DIR)/deep_slow_signoff.txt
 	@$(call deep_window,$(DEEP_PATHS),$(FIGURES_DIR)/deep_slow_signoff.txt)
 
-# bank 7 leading by 1.60 ns must fail its window
+# Bank 7 leading 0.05 ns beyond its own input bound must fail its window.
+# The bound is read from the placement, so the trial follows the layout.
 deep-leads-selftest:
-	sed -E 's/^(sram +bank7 +arrival [0-9.]+ lead )[0-9.]+/\11.600/' $(FIGURES_DIR)/deep_slow_signoff.txt \
-	    > $(FIGURES_DIR)/deep_leads_selftest.txt
+	lead=$$(awk '$$1 == "g_bank[7].g_macro.u_sram" && $$2 ~ /^A_(DIN|BM|ADDR|MEN|WEN|REN)/ \
+	    { bound = $$4 - 0.16; if (low == "" || bound < low) low = bound } \
+	    END { if (low != "") printf "%.3f", low + 0.05 }' $(DEEP_PATHS)); \
+	test -n "$$lead" || { echo "selftest: no input bound for bank 7 in $(DEEP_PATHS)"; exit 1; }; \
+	sed -E "s/^(sram +bank7 +arrival [0-9.]+ lead )[0-9.]+/\1$$lead/" $(FIGURES_DIR)/deep_slow_signoff.txt \
+	    > $(FIGURES_DIR)/deep_leads_selftest.txt; \
+	grep -Eq "^sram +bank7 +arrival [0-9.]+ lead $$lead" $(FIGURES_DIR)/deep_leads_selftest.txt \
+	    || { echo "selftest: bank 7 lead not replaced"; exit 1; }; \
 	if $(call deep_window,$(DEEP_PATHS),$(FIGURES_DIR)/deep_leads_selftest.txt); then \
-	    echo "selftest: deep-leads passed bank 7 leading by 1.60 ns"; exit 1; fi
-	@echo "selftest: deep-leads rejects bank 7 leading by 1.60 ns"
+	    echo "selftest: deep-leads passed bank 7 leading by $$lead ns"; exit 1; fi; \
+	echo "selftest: deep-leads rejects bank 7 leading by $$lead ns"
