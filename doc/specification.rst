@@ -2006,10 +2006,9 @@ read registers, the collars' compare registers and, behind two gates, the
 log's host data register. The worst setup path of every functional pin group
 of every SRAM was listed from the first placement (``make sram-paths``, run
 036) before the floorplan was fixed, as delay from the launching clock pin
-and slack with ideal clocks. The worst of each kind in the kept placement is
-listed below. The BIST pins and the hold paths are not in the list. Sign-off
-covers them, and in the routed layout the BIST inputs keep at least 4.9 ns
-of setup at slow and every SRAM input 0.23 ns of hold at fast.
+and slack with ideal clocks. The worst of each kind in the placement of the
+release (run 039) is listed below. The BIST pins and the hold paths are not
+in the list. Sign-off covers them.
 
 .. list-table::
    :header-rows: 1
@@ -2021,35 +2020,35 @@ of setup at slow and every SRAM input 0.23 ns of hold at fast.
      - Wire (um)
      - Logic
    * - Bank DOUT to read or compare register
-     - 7.65 to 7.85
-     - +0.26 to +0.45
-     - 48 to 121
-     - none, or one buffer
+     - 7.66 to 8.13
+     - -0.091 to +0.44
+     - 57 to 778
+     - none, one buffer, or two inverters at bank 0
    * - Log DOUT to ``u_log.host_data_q``
-     - 8.20
-     - -0.112
-     - 286
+     - 8.27
+     - -0.198
+     - 369
      - ``a22oi``, ``o21ai``
-   * - Bank write enable to bank 7's ``A_BM``
-     - 7.53
-     - +1.597
-     - 2,381
-     - ``or2`` behind 20 inverters of placement repair
+   * - Bank write enable to bank 7's ``A_DIN``
+     - 5.54
+     - +3.539
+     - 1,113
+     - 17 inverters of placement repair
    * - Capture valid to bank 3's ``A_ADDR``
-     - 6.68
-     - +2.178
-     - 4,537
-     - select ``nand2``, ``o21ai`` and repeaters
-   * - Capture mask to bank 3's ``A_BM``
-     - 3.78
-     - +5.401
-     - 2,334
+     - 6.44
+     - +2.421
+     - 3,336
+     - select ``nand2`` and repeaters
+   * - Capture valid to bank 1's ``A_MEN``
+     - 4.93
+     - +2.997
+     - 2,667
+     - the enable terms, ``o21ai``, ``a21oi``
+   * - Capture mask to bank 5's ``A_BM``
+     - 2.65
+     - +6.411
+     - 2,106
      - ``or2`` and repeaters
-   * - Mask slice OR to bank 1's ``A_MEN``
-     - 4.92
-     - +2.873
-     - 2,138
-     - ``nor4``, ``nand4`` and the enable terms
 
 The lead window is derived as in section 14.3, with the SRAM clock a lead
 ``L`` ahead of the registers and 0.16 ns of variation on the branches that a
@@ -2074,17 +2073,17 @@ The bounds are listed below.
        14.3
    * - Read setup
      - slow
-     - at least 0.26
-     - The log read, -0.112 ns with ideal clocks
+     - at least 0.35
+     - The log read, -0.198 ns with ideal clocks
    * - Input setup
      - slow
-     - at most 1.44 (bank 7) to 5.02 (log)
-     - Each macro's worst input path: bank 7's mask from the bank write
-       enable (1.44 ns), bank 3's address (2.02 ns), bank 5's address
-       (2.62 ns), and 2.67 ns or more for the rest
+     - at most 2.26 (bank 3) to 4.68 (log)
+     - Each macro's worst input path: bank 3's address (2.26 ns), bank 5's
+       address (2.66 ns), bank 1's enable (2.84 ns), bank 7's address
+       (2.87 ns), and 3.47 ns or more for the rest
 
 The routed lead at every SRAM clock pin must therefore lie between 1.10 ns
-and its macro's own upper edge, 1.44 ns for bank 7. The branch aims at
+and its macro's own upper edge, 2.26 ns for bank 3. The branch aims at
 1.2 ns. The leads are read on the routed database with sign-off's
 extracted parasitics at slow, one corner a session (``make deep-leads``),
 not from the placement estimate of the branch script nor from the flow's
@@ -2424,8 +2423,10 @@ no decision after a core reset depends on the ratio of the clocks. The flag
 costs the reset synchronizer's two ``hclk`` edges, one of its own and three
 ``clk_core`` edges, so the first transfer answered normally after a core
 reset has its address phase 5 or 6 ``hclk`` edges after ``rst_core_n``
-rises. Where the reset cut a transfer whose request was raised, the refusal
-comes first and the flag one edge later, which gives 6 or 7. A synchronizer
+rises. Where a reset that spans no ``hclk`` edge cut a transfer whose
+request was raised, the refusal falls on the first edge at which the flag
+could load, so the flag loads one edge later, which gives 6 or 7. A
+synchronizer
 that resolves a cycle late adds at most one edge, so a transfer from the
 eighth edge on is always taken (interface document, section 4.1). With
 ``test_mode`` high the reset synchronizer is bypassed, and the flag can load
