@@ -1000,7 +1000,7 @@ lowpower-views`` into ``build/lowpower/views``, and its spare-cell map by
 Release 4.0 holds regions of 1,024 burst locations in the kit's 1024x64 and
 1024x32 macros, with ``clk_core`` at 8.70 ns and an outline of its own
 (Barbel-RFC specification, section 16). The figures below come from its
-recording sign-off run (run 037). What differs at the boundary from release
+recording sign-off run (run 039). What differs at the boundary from release
 3.1 is listed below.
 
 * ``cap_addr`` and ``vd_addr`` are 10 bits wide. A region's 1,024 verdicts
@@ -1011,6 +1011,11 @@ recording sign-off run (run 037). What differs at the boundary from release
   reads the ID can tell the derivative from the 512-location releases.
 * Every clear takes 1,024 cycles, and ``BIST_RESULTm`` holds the first
   failing address in bits 9:0.
+* A register transfer answered ERROR after a core reset never runs. The
+  first transfer answered normally comes 5 to 7 ``hclk`` edges after
+  ``rst_core_n`` rises, and from the eighth edge on every transfer is
+  taken, so a host that polls after a core reset retries ERROR answers
+  until then (interface, sections 4.1 and 9).
 * ``clk_core`` runs at 8.70 ns, as in releases 1.0 to 2.0, with the same
   port budgets in ns.
 * The die is 2,940 by 1,973 um (5,800,620 um2), a core of 2,900 by 1,933 um

@@ -2311,7 +2311,7 @@ outline taken (5,800,620 um2, under the backstop of 5,930,000 um2).
 16.9 Measured figures
 ---------------------
 
-The figures of release 4.0 come from its recording sign-off run (run 037)
+The figures of release 4.0 come from its recording sign-off run (run 039)
 and are listed below against release 3.1 (run 033). Power figures are
 estimates of the power check at the typical corner, with the SRAMs priced
 from their Liberty and without glitch power.
@@ -2327,63 +2327,62 @@ from their Liberty and without glitch power.
      - 8.70 ns
    * - Cells after synthesis (sign-off's count)
      - 32,052
-     - 32,659
+     - 32,594
    * - Die
      - 2,185 x 1,457 um, 3,183,545 um2
      - 2,940 x 1,973 um, 5,800,620 um2
    * - Utilization routed
      - 70.4%
-     - 58.0%
+     - 57.8%
    * - Setup, hold at sign-off, every mode
      - +0.152, +0.085 ns
-     - +0.937, +0.066 ns
+     - +0.983, +0.043 ns
    * - Flow's setup on extracted wires against sign-off's
      - +0.124 against +0.152 ns
-     - +0.893 against +0.937 ns
+     - +0.944 against +0.983 ns
    * - Global-route overflow after repair
      - 15,418 tracks on 9,529 edges
-     - 1 track on 1 edge
+     - 1 track
    * - Routed SRAM clock leads at slow, sign-off's parasitics
      - 1.151 to 1.447 ns (flow's clock report)
-     - 1.157 to 1.461 ns, each inside its window
+     - 1.180 to 1.467 ns, each inside its window
    * - Register tree mean arrival at slow, sign-off
      - 1.929 ns
-     - 2.022 ns
+     - 2.037 ns
    * - Hold buffers in the final netlist
      - 300
-     - 190
+     - 198 inserted by the repairs
    * - Peak, March program 2
      - 118.98 mW, drop 0.986%
-     - 124.09 mW, drop 1.016%
+     - 124.64 mW, drop 1.045%
    * - Capture window
      - 50.69 mW, drop 0.460%
-     - 54.62 mW, drop 0.466%
+     - 54.72 mW, drop 0.505%
    * - Dense capture window
      - 90.08 mW, drop 0.744%
-     - 99.39 mW, drop 0.826%
+     - 99.52 mW, drop 0.857%
    * - Idle (clock running, block programmed, no traffic)
      - 5.99 mW, drop 0.114%
-     - 5.53 mW, drop 0.103%
+     - 5.74 mW, drop 0.108%
    * - Energy of one region, capture window
      - 391.9 nJ (512 locations)
-     - 976.6 nJ (1,024 locations)
+     - 978.4 nJ (1,024 locations)
    * - Spare groups, scan
      - 69 groups, 5,767 flops in 16 chains
-     - 87 groups, 5,899 flops in 16 chains
+     - 88 groups, 5,904 flops in 16 chains
    * - DRC, LVS, antenna on the filled GDS
      - clean
      - clean
 
-The setup margin of release 4.0 at sign-off is 0.937 ns at 8.70 ns, on
-the log read from ``A_DOUT[15]`` into ``u_log.host_data_q[15]``, the path
-that section 16.2 names as the tight read. The 32 least endpoints are all
-host data bits of the log read, within 0.23 ns of it. The log's clock leads the register tree
-by 1.461 ns, which this path gains. The share that each setting takes from
-the margin (the downsizing on the global routes, the register tree's delay
-buffers, the placer's routability aim) was not measured apart in this
-release. The peak of 124.09 mW lies 5% under the estimate of about
-130 mW (section 16.6), and its drop of 1.016% leaves 0.58% to the
-specification's limit of 1.6%.
+The setup margin of release 4.0 at sign-off is 0.983 ns at 8.70 ns, on
+the log read from ``A_DOUT[14]`` into ``u_log.host_data_q[14]``, the path
+that section 16.2 names as the tight read. The log's clock leads the
+register tree by 1.467 ns, which this path gains. The share that each
+setting takes from the margin (the downsizing on the global routes, the
+register tree's delay buffers, the placer's routability aim) was not
+measured apart in this release. The peak of 124.64 mW lies 4% under the
+estimate of about 130 mW (section 16.6), and its drop of 1.045% leaves
+0.55% to the specification's limit of 1.6%.
 
 16.10 Register handshake after a core reset
 -------------------------------------------

@@ -405,3 +405,13 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 725,112 (58.0%, 4.0)
      - 038_release_4_0.rst
+   * - 039
+     - 4ed3ecf (RTL and layout), e1161ce and c8250cd (testbench)
+     - release 4.0 with the register handshake after a core reset mended, laid out afresh (SIGNOFF PASS barbel_rfc-deep, 29 passed; the deep-leads selftest failed on its fixed 1.60 ns and was mended)
+     - +0.983
+     - 0
+     - +0.043
+     - 1 track over, with free tracks
+     - 0 (DRC deck)
+     - 715,750 (57.8%)
+     - 039_deep_handshake.rst

@@ -39,20 +39,20 @@ barbel_rfc-deep,bench_idle_from_ns,290341
 barbel_rfc-deep,bench_idle_to_ns,324262
 barbel_rfc-deep,bench_lanes,4
 barbel_rfc-deep,bench_region_cycles,1031
-barbel_rfc-deep,cell_area_um2,725112
+barbel_rfc-deep,cell_area_um2,715752
 barbel_rfc-deep,core_area_um2,5.59e+06
 barbel_rfc-deep,die_area_um2,5.80062e+06
-barbel_rfc-deep,excepted_endpoints,3794
+barbel_rfc-deep,excepted_endpoints,3822
 barbel_rfc-deep,exceptions,14
-barbel_rfc-deep,hold_slack_ns,0.065942
+barbel_rfc-deep,hold_slack_ns,0.042878
 barbel_rfc-deep,max_delays_ns,48.7
 barbel_rfc-deep,period_ns,8.7
-barbel_rfc-deep,power_mw,124.095
+barbel_rfc-deep,power_mw,124.641
 barbel_rfc-deep,region_overhead_cycles,7
-barbel_rfc-deep,setup_slack_ns,0.936538
-barbel_rfc-deep,synth_cells,32659
-barbel_rfc-deep,timed_endpoints,44532
-barbel_rfc-deep,wire_length_um,5.85344e+06
+barbel_rfc-deep,setup_slack_ns,0.982985
+barbel_rfc-deep,synth_cells,32594
+barbel_rfc-deep,timed_endpoints,44576
+barbel_rfc-deep,wire_length_um,5.8047e+06
 barbel_rfc-eco1,bench_lanes,4
 barbel_rfc-eco1,bench_region_cycles,519
 barbel_rfc-eco1,cell_area_um2,686202

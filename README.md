@@ -13,7 +13,7 @@ ten SRAMs through their BIST ports.
 
 ![Layout of release 4.0](doc/layout_deep.png)
 
-The picture shows the routed block of release 4.0 (run 037), 2,940 by
+The picture shows the routed block of release 4.0 (run 039), 2,940 by
 1,973 um: eight banks of 1,024 locations in two columns of four rows facing
 each other across channels A and B, bank 8 at the north end of the center
 beside the open stretch of the north edge, the log SRAM at its south end,
@@ -35,11 +35,16 @@ of 1,031 cycles, a log window at 0x2000 and ID 0x5246_4401 (interface,
 section 9). Its sources are 3.1's with three more patches (`deep/`), and it
 is laid out afresh as flow variant `deep` on an outline of its own at 56%,
 2,940 by 1,973 um, with four macro rows a column and bank 8 and the log in
-the center. Its recording sign-off run gave `SIGNOFF PASS barbel_rfc-deep:
-29 passed`, with setup +0.937 ns and hold +0.066 ns at 8.70 ns and a peak of
-124.09 mW (run 037, `runs/037_deep_signoff.rst`); run 036 holds the outline
-and placement trials. Release 4.0 is commit `98b06aa` (tag `v4.0`), and
-its release run is run 038.
+the center. After a core reset its core takes no register request until
+the AHB side has confirmed that it has seen the reset, so a transfer
+answered ERROR never runs (specification, section 16.10; releases 1.0 to
+3.1 stay as built, interface, section 9). Its recording sign-off run gave
+`SIGNOFF PASS barbel_rfc-deep: 29 passed`, with setup +0.983 ns and hold
++0.043 ns at 8.70 ns and a peak of 124.64 mW (run 039,
+`runs/039_deep_handshake.rst`); run 036 holds the outline and placement
+trials. Release 4.0 is commit `bbe1627` (tag `v4.0.1`), and its release run
+is run 040. It replaces the first 4.0 layout (commit `98b06aa`, tag `v4.0`,
+runs 037 and 038).
 
 Release 3.1 is release 3.0 with its power recovered: the same function,
 ports, port budgets, `clk_core` at 7.50 ns and compact outline (Barbel-RFC
@@ -135,34 +140,30 @@ Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 are **signed off**. The figures of
 1.0 to 3.1 below come from run 034, the release run of 3.1 from a clean
 checkout of `7687c09`, and equal those of the recording runs 012 (1.0), 014
 (1.1), 020 (2.0), 028 (3.0) and 033 (3.1), with the windowed power of run
-030. Release 4.0's figures come from its recording run 037 at `98b06aa`,
-which gave `SIGNOFF PASS barbel_rfc-deep: 29 passed`. Every own check
-passed on its layout, the four-state reset check after its bench took the
-10-bit location (run 037). From a clean checkout of `98b06aa`,
-`make signoff RELEASE=1` (run 038) rebuilt all six releases and gave
-SIGNOFF PASS with `--release` for `barbel_rfc` (30 passed), `-eco1` (31),
-`-compact` (30), `-fast` (30), `-lowpower` (30) and `-deep` (30), with every
-own check passing on each and 1.0 to 3.1 equal to their release digests, in
-188 minutes at 40,002 MB of memory in use.
+030. Release 4.0's figures come from its recording run 039 at `4ed3ecf`
+(the layout of `bbe1627`), which gave `SIGNOFF PASS barbel_rfc-deep: 29
+passed`, with every own check passing on its layout, the SRAM lead check
+after its selftest was mended (run 039). The release run of `bbe1627`
+(run 040) is recorded in `runs/040_release_4_0.rst`.
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 | 3.1 | 4.0 |
 |---|---|---|---|---|---|---|---|
-| Planned size | about 32,000 cells (ceiling 64,000) | 31,924 cells, `LANES = 4` | same layout, 9 spare cells in use | 31,723 cells, `LANES = 4` | 31,815 cells, `LANES = 4` | 32,052 cells, `LANES = 4` | 32,659 cells, `LANES = 4` (about 33,000, ceiling 66,000) |
+| Planned size | about 32,000 cells (ceiling 64,000) | 31,924 cells, `LANES = 4` | same layout, 9 spare cells in use | 31,723 cells, `LANES = 4` | 31,815 cells, `LANES = 4` | 32,052 cells, `LANES = 4` | 32,594 cells, `LANES = 4` (about 33,000, ceiling 66,000) |
 | Outline | 3:2, die area at most 3,792,150 um2 (2.0: at most 3,337,000) | 2,385 x 1,590 um | same | 2,185 x 1,457 um, 3,183,545 um2 | same as 2.0 | same as 2.0 | 2,940 x 1,973 um, 5,800,620 um2 (at most 5,930,000) |
-| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.498 ns, TNS 0 | +1.460 ns, TNS 0 | +0.313 ns, TNS 0 | +0.607 ns at 7.50 ns, TNS 0 | +0.152 ns at 7.50 ns, TNS 0 | +0.937 ns at 8.70 ns, TNS 0 |
-| Hold, every mode and corner, 50 ps | >= 0 | +0.056 ns (fast) | +0.056 ns (fast) | +0.064 ns (fast) | +0.080 ns (fast) | +0.085 ns (fast) | +0.066 ns (fast) |
+| `clk_core` setup, slow corner, 5% OCV, 260 ps, every mode | WNS >= 0 | +1.498 ns, TNS 0 | +1.460 ns, TNS 0 | +0.313 ns, TNS 0 | +0.607 ns at 7.50 ns, TNS 0 | +0.152 ns at 7.50 ns, TNS 0 | +0.983 ns at 8.70 ns, TNS 0 |
+| Hold, every mode and corner, 50 ps | >= 0 | +0.056 ns (fast) | +0.056 ns (fast) | +0.064 ns (fast) | +0.080 ns (fast) | +0.085 ns (fast) | +0.043 ns (fast) |
 | Recovery and removal | >= 0 | every mode and corner | every mode and corner | every mode and corner | every mode and corner | every mode and corner | every mode and corner |
 | Verdict latency | at most 7 cycles | 5 cycles (bench assertion) | 5 cycles | 5 cycles | 5 cycles at 7.50 ns | 5 cycles at 7.50 ns | 5 cycles |
 | Region cycles | at most 2048 / LANES + 8 = 520 | 519 | 519 | 519 | 519 | 519 | 1,031 (at most 4096 / LANES + 8 = 1,032) |
-| Starting utilization | 56% (2.0: 64% or a sound smaller outline) | 56.2% after synthesis and scan, 58.4% routed | same | 67.0% after synthesis and scan, 70.3% routed | 69.4% placed, 70.2% routed | 70.4% routed | 56.0% after synthesis and scan, 58.0% routed |
-| Static IR drop | 1.6% at the peak, and in each judged window | 1.177% at 132.7 mW (March window), capture 0.702%, idle 0.216% | same as 1.0 | 1.189% at 135.0 mW, capture 0.711%, idle 0.230% | 1.371% at 158.6 mW, capture 0.837%, idle 0.269% | 0.986% at 119.0 mW, capture 0.460%, dense 0.744%, idle 0.114% | 1.016% at 124.1 mW (March window), capture 0.466%, dense 0.826%, idle 0.103% |
-| Peak power (estimate, run 030 and 033) | largest full-rate window | March C- 132.7 mW (whole run 90.6 mW) | 132.7 mW | 135.0 mW (whole run 91.9 mW) | 158.6 mW (whole run 108.1 mW) | 119.0 mW, 25.0% below 3.0 (goal at most 142.7 mW) | March C- 124.1 mW (run 037) |
-| Idle and capture window (estimate) | 3.1: idle at least 50% and capture lower than 3.0 | 18.0 mW, 80.3 mW | same as 1.0 | 18.0 mW, 80.6 mW | 21.9 mW, 94.5 mW | 6.0 mW (-72.6%), 50.7 mW (-46.3%) | 5.5 mW, 54.6 mW |
-| Spare cells | every logic instance within 200 um of a group | 75 groups | 75 groups, 9 cells used by ECO 1 | 67 groups, none used | 69 groups, none used | 69 groups, none used | 87 groups, none used |
-| Scan | 16 chains, every functional flop | 5,748 of 5,748 flops, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,767 of 5,767, shift passes | 5,899 of 5,899, shift passes |
-| Testbench | every run passes | 12 of 12 on RTL and both netlists | 12 of 12, with REGION_FAIL checks | 12 of 12, with REGION_FAIL checks | 12 of 12 at 7.50 ns, with REGION_FAIL checks | 12 runs (15 tests) at 7.50 ns, with the port cases of the gates | 12 runs at 8.70 ns, with the cases of locations 512 to 1,023 |
+| Starting utilization | 56% (2.0: 64% or a sound smaller outline) | 56.2% after synthesis and scan, 58.4% routed | same | 67.0% after synthesis and scan, 70.3% routed | 69.4% placed, 70.2% routed | 70.4% routed | 56.0% after synthesis and scan, 57.8% routed |
+| Static IR drop | 1.6% at the peak, and in each judged window | 1.177% at 132.7 mW (March window), capture 0.702%, idle 0.216% | same as 1.0 | 1.189% at 135.0 mW, capture 0.711%, idle 0.230% | 1.371% at 158.6 mW, capture 0.837%, idle 0.269% | 0.986% at 119.0 mW, capture 0.460%, dense 0.744%, idle 0.114% | 1.045% at 124.6 mW (March window), capture 0.505%, dense 0.857%, idle 0.108% |
+| Peak power (estimate, run 030 and 033) | largest full-rate window | March C- 132.7 mW (whole run 90.6 mW) | 132.7 mW | 135.0 mW (whole run 91.9 mW) | 158.6 mW (whole run 108.1 mW) | 119.0 mW, 25.0% below 3.0 (goal at most 142.7 mW) | March C- 124.6 mW (run 039) |
+| Idle and capture window (estimate) | 3.1: idle at least 50% and capture lower than 3.0 | 18.0 mW, 80.3 mW | same as 1.0 | 18.0 mW, 80.6 mW | 21.9 mW, 94.5 mW | 6.0 mW (-72.6%), 50.7 mW (-46.3%) | 5.7 mW, 54.7 mW |
+| Spare cells | every logic instance within 200 um of a group | 75 groups | 75 groups, 9 cells used by ECO 1 | 67 groups, none used | 69 groups, none used | 69 groups, none used | 88 groups, none used |
+| Scan | 16 chains, every functional flop | 5,748 of 5,748 flops, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,767 of 5,767, shift passes | 5,904 of 5,904, shift passes |
+| Testbench | every run passes | 12 of 12 on RTL and both netlists | 12 of 12, with REGION_FAIL checks | 12 of 12, with REGION_FAIL checks | 12 of 12 at 7.50 ns, with REGION_FAIL checks | 12 runs (15 tests) at 7.50 ns, with the port cases of the gates | 12 runs at 8.70 ns, with the cases of locations 512 to 1,023 and of transfers around short core resets |
 | Coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20, and 12 of 12 in the new logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20, and 12 of 12 in the new logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 17 of 20 (run 039) |
 | Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0 (21 nets rerouted) | | | | |
 | DRC, LVS, antenna on the filled GDS | clean | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met, stricter antenna deck in run 034 | clean, density met, stricter antenna deck 0 markers |
 
@@ -178,8 +179,9 @@ releases (run 034); the own scan, four-state reset, netlist March,
 floorplan, density, power-window, period and spare-map checks; and the
 hand-off views of all five releases with their read-back; release 4.0
 with its patches, its outline from its own synthesis, its flow variant, its
-recording sign-off run and every own check on it (run 037); and review row
-F4, whose figures were measured again on the release databases (run 035).
+register handshake after a core reset, its recording sign-off run and every
+own check on it (run 039); and review row F4, whose figures were measured
+again on the release databases (run 035).
 
 What is open: the three-lane build, a sizing option, misses its throughput
 bound by design (1,031 cycles a region against 690) and stands as an open
@@ -207,7 +209,10 @@ share of its setup margin that each flow setting takes was not measured
 apart. The flow's own clock report loads both corners in one session and
 reads arrivals up to 0.16 ns apart from sign-off's one-corner timing (run
 035), so release 4.0's SRAM leads are judged by `make deep-leads` on
-sign-off's parasitics.
+sign-off's parasitics. Releases 1.0 to 3.1 keep the register handshake
+that can run a transfer answered ERROR after a short core reset (interface,
+section 9). In release 4.0 that order holds only with `test_mode` low, the
+only mode in which transfers are defined (review row H2).
 
 ### RTL freeze
 
