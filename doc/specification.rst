@@ -2244,9 +2244,13 @@ start, March fails captured only above address 511 with their first
 failing address and data, a clear of 1,024 locations timed from its edge,
 each reset alone in mid-traffic with an access in the first cycle after it,
 the log window with ERROR at 0x1000 to 0x1FFC and 0x4000, the ID, and the
-region measured from the sampled ``vd_last`` (1,031 cycles). Each new check
-was seen to fail on a mutated copy of the RTL. The bench runs 12 runs, the
-slowest 2.9 s. Coverage is 99.57% of lines and 99.14% of branches, as in
+region measured from the sampled ``vd_last`` (1,031 cycles), and the
+register transfers around short core resets of section 16.10: 384 STARTs
+over one or two resets, 40 writes cut by a short AHB reset and 688 reads
+placed at counted ``hclk`` edges after a reset. Each new check was seen to
+fail on a mutated copy of the RTL, and the START sweeps on the handshake
+of releases 1.0 to 3.1. The bench runs 12 runs, the slowest (resets, then
+edges) in about 11 s. Coverage is 99.57% of lines and 99.14% of branches, as in
 release 3.1. The surviving mutants are release 3.1's (``read_addr_q`` and
 ``wr_valid_q`` without reset, the crossing's write flag multiplexer and the
 AHB write data register loaded in every cycle), and none lies in the new
