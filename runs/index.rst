@@ -415,3 +415,13 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 715,750 (57.8%)
      - 039_deep_handshake.rst
+   * - 040
+     - bbe1627, 4.0's sign-off again at c44c81e
+     - release run of 4.0 mended, clean checkout (SIGNOFF PASS with ``--release`` for 1.0, 1.1, 2.0, 3.0 and 3.1; 4.0 failed ``record`` on figures of its first layout, then SIGNOFF PASS at c44c81e)
+     - +0.983 (4.0)
+     - 0
+     - +0.043 (4.0)
+     - 1 track over, with free tracks (4.0)
+     - 0 (DRC deck)
+     - 715,750 (57.8%, 4.0)
+     - 040_release_4_0_mended.rst

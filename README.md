@@ -42,7 +42,7 @@ answered ERROR never runs (specification, section 16.10; releases 1.0 to
 `SIGNOFF PASS barbel_rfc-deep: 29 passed`, with setup +0.983 ns and hold
 +0.043 ns at 8.70 ns and a peak of 124.64 mW (run 039,
 `runs/039_deep_handshake.rst`); run 036 holds the outline and placement
-trials. Release 4.0 is commit `bbe1627` (tag `v4.0.1`), and its release run
+trials. Release 4.0 is commit `c44c81e` (tag `v4.0.1`), and its release run
 is run 040. It replaces the first 4.0 layout (commit `98b06aa`, tag `v4.0`,
 runs 037 and 038).
 
@@ -143,8 +143,17 @@ checkout of `7687c09`, and equal those of the recording runs 012 (1.0), 014
 030. Release 4.0's figures come from its recording run 039 at `4ed3ecf`
 (the layout of `bbe1627`), which gave `SIGNOFF PASS barbel_rfc-deep: 29
 passed`, with every own check passing on its layout, the SRAM lead check
-after its selftest was mended (run 039). The release run of `bbe1627`
-(run 040) is recorded in `runs/040_release_4_0.rst`.
+after its selftest was mended (run 039). From a clean checkout of `bbe1627`,
+`make signoff RELEASE=1` (run 040, `runs/040_release_4_0_mended.rst`)
+rebuilt all six releases and gave SIGNOFF PASS with `--release` for
+`barbel_rfc` (30 passed), `-eco1` (31), `-compact` (30), `-fast` (30) and
+`-lowpower` (30). Release
+4.0 failed there only its `record` check, because that commit still held
+the figures of the first 4.0 layout. On the same build at `c44c81e`, which
+adds the figures of run 039 and documents, the sign-off command with
+`--release` gave `SIGNOFF PASS barbel_rfc-deep: 30 passed`. Every own
+check passed on each of the six chains, and all twelve layout digests,
+4.0's included, were equal, in 201 minutes at 37,475 MB of memory in use.
 
 | Target | Limit | 1.0 | 1.1 | 2.0 | 3.0 | 3.1 | 4.0 |
 |---|---|---|---|---|---|---|---|
@@ -163,7 +172,7 @@ after its selftest was mended (run 039). The release run of `bbe1627`
 | Scan | 16 chains, every functional flop | 5,748 of 5,748 flops, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,749 of 5,749, shift passes | 5,767 of 5,767, shift passes | 5,904 of 5,904, shift passes |
 | Testbench | every run passes | 12 of 12 on RTL and both netlists | 12 of 12, with REGION_FAIL checks | 12 of 12, with REGION_FAIL checks | 12 of 12 at 7.50 ns, with REGION_FAIL checks | 12 runs (15 tests) at 7.50 ns, with the port cases of the gates | 12 runs at 8.70 ns, with the cases of locations 512 to 1,023 and of transfers around short core resets |
 | Coverage | 90% of lines and branches | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% | 99.6%, 99.1% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20, and 12 of 12 in the new logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 29 of 30, 17 of 20 | 28 of 30, 17 of 20 (run 039) |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20, and 12 of 12 in the new logic | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 (run 040) |
 | Metal-only change | no cell added, removed, moved or resized | | 0, 0, 0, 0 (21 nets rerouted) | | | | |
 | DRC, LVS, antenna on the filled GDS | clean | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met | clean, density met, stricter antenna deck 0 markers | clean, density met, stricter antenna deck in run 034 | clean, density met, stricter antenna deck 0 markers |
 
@@ -227,10 +236,10 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0, 3.0, 3.1 and 4.0 their placement, floorplan check, equivalence and early sign-off, the patches of 3.1 and 4.0 with their lock, design and bench, and the period check. It took 10 minutes from a clean clone with an empty HOME at `c085b9d` (28 passed, 1 open) |
+| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0, 3.0, 3.1 and 4.0 their placement, floorplan check, equivalence and early sign-off, the patches of 3.1 and 4.0 with their lock, design and bench, and the period check. It took 14 minutes from a clean clone with an empty HOME at `bbe1627` (28 passed, 1 open) |
 | `make place` | Synthesis, scan, floorplan, power grid, placement and reset trees |
 | `make fill` | Clock trees, routing, the ECO stage, finishing and the filled GDS |
-| `make signoff` | The six releases to their filled GDS, built side by side, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off or power runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log`, `build/signoff_fast.log`, `build/signoff_lowpower.log` and `build/signoff_deep.log`); `RELEASE=1` runs the release bars instead. It took 188 minutes, with at most 40,002 MB of memory in use, on a 48 GB machine with no swap file (run 038) |
+| `make signoff` | The six releases to their filled GDS, built side by side, then for each the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off or power runs at a time (logs in `build/signoff_base.log`, `build/signoff_eco1.log`, `build/signoff_compact.log`, `build/signoff_fast.log`, `build/signoff_lowpower.log` and `build/signoff_deep.log`); `RELEASE=1` runs the release bars instead. It took 201 minutes, with at most 37,475 MB of memory in use, on a 48 GB machine with no swap file (run 040), with up to four sign-off or power runs at once in its last hour |
 | `make views` | The hand-off views of 1.0 in `build/views/` (GDS, netlists, SPEF, SDC, LEF, Liberty), and `make views-readback` reads them back |
 | `make spare-map` | The spare-cell map of 1.0 in `build/spare_map.csv` |
 | `make eco1` | Release 1.1: the patched sources, their synthesis, ECO 1 on the final 1.0 database, and its filled GDS |
