@@ -229,7 +229,8 @@ that no register decodes is answered with a two-cycle ERROR response and has
 no effect. IDLE and BUSY transfers get a zero-wait OKAY response. Every
 register access is carried to ``clk_core`` by a four-phase handshake, so an
 OKAY response completes 6 to 7 ``hclk`` cycles after the address phase (a log
-read 8), and up to 2 cycles later when the transfer directly follows another.
+read 6 to 8), 1 cycle later when one idle cycle separates it from the previous
+transfer, and up to 2 cycles later when it directly follows another.
 Write data is taken in the data phase as usual, and the address phase of the
 next transfer is accepted only after ``ahb_hreadyout`` has been high.
 ``ahb_hreadyout`` is high whenever the slave has no data phase in progress.
