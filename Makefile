@@ -108,6 +108,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include lowpower/lowpower.mk
 include deep/deep.mk
+include eco2/eco2.mk
 include scripts/period.mk
 include scripts/figures.mk
 
@@ -332,6 +333,7 @@ ci:
 	    "candidate-table=$(MAKE) --no-print-directory candidate-table" \
 	    "signoff-function=$(MAKE) --no-print-directory signoff-function" \
 	    "eco1-function=$(MAKE) --no-print-directory eco1-function eco-source-selftest" \
+	    "eco2-function=$(MAKE) --no-print-directory eco2-function eco2-source-selftest eco2-mutants-base" \
 	    "bench-lanes3=$(MAKE) --no-print-directory bench-lanes3" \
 	    "place=$(MAKE) --no-print-directory place" \
 	    "check-floorplan=$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest" \
@@ -442,25 +444,28 @@ power-workloads-selftest:
 # ---------------------------------------------------------------------------
 
 # From a clean checkout: the release 1.0 layout to the filled GDS, ECO 1
-# on it, and releases 2.0, 3.0 and 3.1 laid out afresh, then for each of
-# the five the whole sign-off run, the project's own checks and the hand-off
-# views, the 1.0 reports of the run record too. The patched sources are
-# written first, and then the four layouts are built side by side, each by
-# a make of its own, ECO 1 after 1.0. The five chains then run side by
-# side, each a make of its own without parallel jobs, because its steps run
-# targets that must follow one another. Every step runs, each chain writes its own log, and
-# a summary line counts its steps. Only two whole sign-off runs fit in the
-# machine's 48 GB at once (three side by side reached 43 GB in run 021), so
-# those and the power runs take one of two slots. The used memory is
-# sampled every 20 s, and its peak is printed at the end. The runs renew
-# runs/signoff.csv; with RELEASE=1 they run the release bars instead,
-# which compare each run with the committed file.
+# on it, releases 2.0, 3.0, 3.1 and 4.0 laid out afresh, and ECO 2 on the
+# final databases of 1.0 to 3.1. Then for each of the six releases as
+# handed off (1.0 to 3.1 with ECO 2, and 4.0) the whole sign-off run, the
+# project's own checks and the hand-off views. The patched sources are
+# written first, the five layouts are built side by side, each by a make of
+# its own, ECO 1 after 1.0, and the five ECOs side by side after them. The
+# six chains then run side by side, each a make of its own without parallel
+# jobs, because its steps run targets that must follow one another. Every
+# step runs, each chain writes its own log, and a summary line counts its
+# steps. Only two whole sign-off runs fit in the machine's 48 GB at once
+# (three side by side reached 43 GB in run 021), so those and the power
+# runs take one of two slots. The used memory is sampled every 20 s, and
+# its peak is printed at the end. The runs renew runs/signoff.csv; with
+# RELEASE=1 they run the release bars instead, which compare each run with
+# the committed file. The layouts of 1.0 to 3.1 before ECO 2 are no longer
+# signed off on their own, and their digests are compared instead.
 SIGNOFF_FLAGS  = $(if $(RELEASE),--release,--record)
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_SLOTS ?= 2
 SLOT           = scripts/run_slot.sh $(abspath $(BUILD))/signoff_slots $(SIGNOFF_SLOTS)
 CHAIN          = $(MAKE) --no-print-directory SIGNOFF_JOBS=5
-CHAINS         = base eco1 compact fast lowpower deep
+CHAINS         = eco2-base eco2-eco1 eco2-compact eco2-fast eco2-lowpower deep
 CHAIN_LOGS     = $(foreach chain,$(CHAINS),$(BUILD)/signoff_$(chain).log)
 
 .PHONY: signoff signoff-base signoff-layouts
@@ -474,7 +479,9 @@ signoff-layouts:
 	$(LOWPOWER) fill > $(BUILD)/layout_lowpower.log 2>&1 & lowpower=$$!; \
 	$(DEEP) fill > $(BUILD)/layout_deep.log 2>&1 & deep=$$!; \
 	status=0; for pid in $$base $$compact $$fast $$lowpower $$deep; do wait $$pid || status=1; done; \
-	[ $$status -eq 0 ] || tail -n 5 $(BUILD)/layout_*.log; exit $$status
+	[ $$status -eq 0 ] || { tail -n 5 $(BUILD)/layout_*.log; exit 1; }
+	$(MAKE) --no-print-directory eco2-source
+	$(MAKE) --no-print-directory eco2-layouts
 
 signoff:
 	@echo "signoff: logs in $(CHAIN_LOGS)"

@@ -6,7 +6,10 @@ BUILD          ?= build
 CHECKS         ?= $(BUILD)/checks
 PERIOD_CONFIGS := signoff/barbel_rfc.toml signoff/barbel_rfc_eco1.toml \
                   signoff/barbel_rfc_compact.toml signoff/barbel_rfc_fast.toml \
-                  signoff/barbel_rfc_lowpower.toml signoff/barbel_rfc_deep.toml
+                  signoff/barbel_rfc_lowpower.toml signoff/barbel_rfc_deep.toml \
+                  signoff/barbel_rfc_eco2.toml signoff/barbel_rfc_eco1_eco2.toml \
+                  signoff/barbel_rfc_compact_eco2.toml signoff/barbel_rfc_fast_eco2.toml \
+                  signoff/barbel_rfc_lowpower_eco2.toml
 PERIOD_CASE    := tests/cases/period_mbist_left.toml
 PERIOD_LOG     := $(CHECKS)/period_selftest/period.log
 
