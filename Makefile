@@ -347,7 +347,7 @@ ci:
 	    "compact-early=$(COMPACT) signoff-early" \
 	    "fast-place=$(MAKE) --no-print-directory fast-place" \
 	    "fast-check-floorplan=$(FAST) check-floorplan check-floorplan-selftest" \
-	    "check-period=$(MAKE) --no-print-directory eco-synth lowpower-synth deep-synth check-period check-period-selftest" \
+	    "check-period=$(MAKE) --no-print-directory eco-synth lowpower-synth deep-synth && $(MAKE) --no-print-directory -j 4 eco2-synth && $(MAKE) --no-print-directory check-period check-period-selftest" \
 	    "fast-equivalence=$(FAST) equivalence" \
 	    "fast-early=$(FAST) signoff-early" \
 	    "lowpower-function=$(MAKE) --no-print-directory lowpower-function lowpower-source-selftest" \

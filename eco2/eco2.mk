@@ -264,8 +264,10 @@ signoff-eco2-$(1):
 	    $(ECO2_EXTRA_$(1))
 endef
 
-# the digests of every release's layout before ECO 2, in 1.0's chain
+# the digests of every release's layout before ECO 2 in 1.0's chain, and
+# the period of every configuration in 3.0's
 ECO2_EXTRA_base := "release-digests=$(MAKE) --no-print-directory release-digests release-digests-selftest"
+ECO2_EXTRA_fast := "check-period=$(MAKE) --no-print-directory eco-synth lowpower-source deep-synth eco2-synth check-period check-period-selftest"
 $(foreach release,$(ECO2_RELEASES),$(eval $(call eco2_signoff,$(release))))
 
 # ---------------------------------------------------------------------------
@@ -278,7 +280,7 @@ $(foreach release,$(ECO2_RELEASES),$(eval $(call eco2_signoff,$(release))))
 resets_netlist = $(call need,$(1)) && mkdir -p $(2) && \
     { timeout $(SIM_LIMIT) $(call simulate_netlist,barbel_rfc_tb,$(CELL_MODELS) $(SRAM_MODELS), \
           $(RTL_PACKAGES) $(1) $(BENCH_FILES),+test=resets $(BENCH_PERIOD)) > $(2)/resets.log 2>&1; \
-      status=$$?; grep -E 'BENCH (PASS|FAIL)' $(2)/resets.log; echo "errors: $$(grep -c ERROR $(2)/resets.log)"; \
+      status=$$?; grep -E 'BENCH (PASS|FAIL)' $(2)/resets.log; echo "errors: $$(grep -c '\] ERROR' $(2)/resets.log)"; \
       [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(2)/resets.log && ! grep -q 'BENCH FAIL' $(2)/resets.log; }
 
 .PHONY: resets-netlist resets-netlist-selftest
