@@ -502,7 +502,7 @@ signoff:
 	exit $$status
 
 # Releases 1.0 to 4.0 rebuild exactly: their final DEFs and filled
-# GDS files must equal those of their release runs.
+# GDS files, before and with ECO 2, must equal the recorded digests.
 DIGESTS_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/barbel_rfc
 
 .PHONY: release-digests release-digests-selftest

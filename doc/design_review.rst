@@ -718,8 +718,8 @@ modelled.
      - high
      - The core goes online only after an offline acknowledge flag, cleared
        as the reset asserts, confirms that the hclk side has seen the reset
-       and holds no request. Releases 1.0 to 3.1 stay as built (interface,
-       section 9)
+       and holds no request. Releases 1.0 to 3.1 get the same order by
+       ECO 2 (interface, section 8.2)
      - ``test=resets`` (384 STARTs over one or two core resets), run 039
    * - H2
      - With ``test_mode`` high the reset synchronizers are bypassed, and a
@@ -751,3 +751,71 @@ modelled.
        a write cut in its data phase may or may not take effect
      - ``test=resets`` (40 writes cut by a short AHB reset, old or new value
        read back)
+
+The E rows come from a review of ECO 2 on releases 1.0 to 3.1
+(specification, section 12.2) by a reviewer who had no part in it, who read
+the script, the ECO reports and the final netlists of the five releases
+before and after the change, and the first sign-off results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The two stages of a synchronizer sat on different clock leaves: in
+       1.0 and 1.1 the reset synchronizer on ``clknet_leaf_4_hclk`` and
+       ``clknet_leaf_1_hclk``, in 3.1 on ``clknet_leaf_14_hclk`` and
+       ``clknet_leaf_13_hclk``, and the core's copy on
+       ``clknet_leaf_43_clk_core`` and ``clknet_leaf_45_clk_core``, while
+       the documents said they share a leaf. Each stage took the nearest
+       leaf with room for one load
+     - low
+     - The script puts both stages on the leaf nearest the first that can
+       take both, and 3.1's now share ``clknet_leaf_12_hclk`` and
+       ``clknet_leaf_42_clk_core``. In 1.0 and 1.1 no ``hclk`` leaf can
+       take both, so they stay on two leaves and the documents say so
+     - Sign-off hold between the stages of the five releases, run 041
+   * - E2
+     - The scan-enable candidates held the clock gates' test-enable nets,
+       whose pin is also named ``SCE`` (three in 1.0, nine in 3.1). None
+       was taken in these five layouts, but a flip-flop so connected would
+       shift and never capture in test mode
+     - low
+     - Only the scan enables of functional scan flip-flops are taken. The
+       choices of the five layouts are unchanged
+     - ``make check-scan`` on each final netlist, run 041
+   * - E3
+     - The raw reset and ``test_mode`` were said to come from the nearest
+       net of their trees, while only the core reset synchronizer's input
+       and the ``test_mode`` port net can be taken, since an inverter
+       follows that port. In 3.1 the two nets grew to about 1,030 and
+       1,440 um of route
+     - low
+     - Specification 12.2 says which nets are taken. No slew, capacitance
+       or fanout limit is broken
+     - Sign-off ``electrical`` and ``slack`` of 3.1, run 041
+   * - E4
+     - The documents were stale for these releases: the reset table and
+       chain counts of the integration notes, the resets of specification
+       7.2 and 7.3, row H1, a reference to a missing section, and a margin
+       of 16.0 ns for the AHB-reset direction at 7.50 ns given as if clock
+       insertion and the crossing wires took none of it. The direction
+       still holds
+     - low
+     - Corrected
+     - Specification sections 7.2, 7.3 and 12.2, integration notes sections
+       4, 6.1, 9.1 and 11.2
+   * - E5
+     - The sign-off gate-level run of the ECO netlists does not run
+       ``test=resets``, so the handshake on the final netlist rested on
+       equivalence alone, and 3.0's mutant run used 8.70 ns
+     - low
+     - ``make resets-netlist`` runs ``test=resets`` on each final netlist,
+       and fails on the netlist before ECO 2. The mutants run at each
+       release's period
+     - The own checks of the five releases, run 041

@@ -252,10 +252,12 @@ summary for the top is listed below.
      - After release
    * - ``rst_core_n``
      - Asserts asynchronously, releases through a two-flop synchronizer on
-       ``clk_core``
+       ``clk_core``, and through a second one on ``hclk`` to the offline
+       acknowledge flag of the register handshake
      - The core clears the bitmap by itself (512 cycles), then raises
        ``cap_ready`` and ``vd_ready``. Host transfers to the core are
-       answered with ERROR until the core is out of reset
+       answered with ERROR until the core is online again, 5 to 7 ``hclk``
+       edges after the release (Barbel-RFC interface, section 4.1)
    * - ``ahb_hresetn``
      - Low across at least one rising edge of ``hclk``, released on an
        ``hclk`` edge
@@ -266,7 +268,7 @@ Both resets reach their flip-flops through balanced buffer trees built
 after placement, in groups of six sinks, and the core reset's tree reaches
 its 1,529 reset pins in five levels. The BIST results have no reset and are
 undefined until the first March program. With ``test_mode`` high the reset
-synchronizer is bypassed, and ``rst_core_n`` acts directly during scan.
+synchronizers are bypassed, and ``rst_core_n`` acts directly during scan.
 
 5 Modes and constraints
 =======================
@@ -318,13 +320,17 @@ flip-flops each, and chain 15 shifts on ``hclk`` and holds 97, which makes
 5,748 in all on the final netlist of run 008, as
 ``make check-scan SCAN_STAGE=final`` reports them. In release 1.1 chain 6
 holds 378 flip-flops, the flag of ECO 1 among them, and the chains hold
-5,749. Shift needs
+5,749. ECO 2 adds its three ``hclk`` flip-flops to chain 15, which then
+holds 100, and its two ``clk_core`` flip-flops to one other chain: chain 9
+in releases 1.0, 1.1 and 2.0, chain 2 in 3.0 and chain 8 in 3.1 (section
+11.2). Shift needs
 ``test_mode`` and ``scan_en`` high, which open the clock gates, bypass the
 reset synchronizers and hold every SRAM enable off. The chains are stitched
 by location after global placement, and their order changes with every
 layout. The list must therefore be taken from the delivered netlist, and the
 same target writes it to ``build/checks/scan/chains.txt``. No chain ends on
-a synchronizer's first stage, and the 150 spare flip-flops are on no chain.
+a synchronizer's first stage, and the unused spare flip-flops are on no
+chain.
 
 6.2 Memory BIST
 ---------------
@@ -507,8 +513,9 @@ two NAND2, two NOR2, two inverters, a MUX2, a buffer and two scan
 flip-flops. Every
 input but a clock is tied low by the group's own ``sg13g2_tielo``. The
 flip-flops are clocked by the ``clk_core`` tree, and an unused one is held
-in reset by its tied ``RESET_B`` and kept off the scan chains. Release 1.1
-uses nine spare cells (section 11). ``make spare-map`` reads the final
+in reset by its tied ``RESET_B`` and kept off the scan chains. ECO 1 uses
+nine spare cells in release 1.1, and ECO 2 nine in each of releases 1.0 to
+3.1, three of them flip-flops moved to the ``hclk`` tree (section 11). ``make spare-map`` reads the final
 database and writes ``build/spare_map.csv``, with one row for each input pin
 of a spare cell and one for each tie cell. A row gives the group, the cell
 (``spare_<group>_<index>`` or ``spare_<group>_tie``) and its master, the
@@ -568,8 +575,9 @@ Barbel-RFC flow, section 1).
    * - ``make clock-report``, ``make timing-report``
      - Insertion delay, SRAM lead and timing of each stage
    * - ``make signoff``
-     - Releases 1.0, 1.1, 2.0 and 3.0 to their filled GDS, and for each
-       the whole sign-off run and every own check
+     - Every release to its filled GDS, ECO 2 on releases 1.0 to 3.1, and
+       for each release as handed off the whole sign-off run and every own
+       check
    * - ``make density``
      - The kit's density rules on the filled GDS
    * - ``make power-workloads``
@@ -601,6 +609,16 @@ Barbel-RFC flow, section 1).
    * - ``make fast-views``, ``make fast-spare-map``
      - The hand-off views of release 3.0 in ``build/fast/views``, and its
        spare-cell map in ``build/fast/spare_map.csv``
+   * - ``make eco2``
+     - ECO 2 on the final databases of releases 1.0, 1.1, 2.0, 3.0 and 3.1,
+       each with its filled GDS in
+       ``build/flow/results/ihp-sg13g2/barbel_rfc/RELEASE_eco2``, where
+       ``RELEASE`` is ``base``, ``eco1``, ``compact``, ``fast`` or
+       ``lowpower``
+   * - ``make eco2-views-RELEASE``, ``make eco2-spare-map-RELEASE``
+     - The hand-off views of that release with ECO 2 in
+       ``build/eco2/RELEASE/views``, and its spare-cell map in
+       ``build/eco2/RELEASE/spare_map.csv``
 
 11 Engineering changes
 ======================
@@ -702,6 +720,112 @@ Setup is 38 ps lower because the STATUS decode register
 26, about 100 um away, and its worst path to read data bit 7 carries the
 longer net. The kit's stricter antenna deck found no marker on the filled GDS
 of release 1.1 (run 014).
+
+11.2 ECO 2, register handshake after a core reset
+-------------------------------------------------
+
+Releases 1.0, 1.1, 2.0, 3.0 and 3.1 carry ECO 2, which gives them release
+4.0's register handshake after a core reset (Barbel-RFC interface, section
+8.2). A transfer answered ERROR after a core reset never runs, and the
+first transfer answered normally comes 5 to 7 ``hclk`` edges after
+``rst_core_n`` rises, and from the eighth edge on every transfer is taken,
+so a host that polls after a core reset retries ERROR answers until then.
+Release 4.0 behaves alike. Nothing else at the ports or registers changes. Each
+release's ECO was made in metal alone on its final database, that of 1.1
+after ECO 1: no cell was added, removed, moved or resized, and only Metal1
+to Metal5 and their vias changed (sign-off ``frozen`` check, run 041).
+
+The nine spare cells of each release come from three groups (Barbel-RFC
+specification, section 12.2). In every release they are members 8 and 9
+(flip-flops), 6 (MUX2) and 4 (INV) of the reset synchronizer's group,
+members 8 and 2 (NOR2) of the flag's group, and members 8, 9 and 6 of the
+group of the core's copy. The groups, clock leaves and chain links of each
+release are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 30 46
+
+   * - Release
+     - Groups
+     - Clock leaves
+     - Chain links lengthened
+   * - 1.0, 1.1
+     - 27, 22, 67
+     - ``clknet_leaf_4_hclk`` and ``clknet_leaf_1_hclk`` (reset
+       synchronizer), ``clknet_leaf_5_hclk`` (flag),
+       ``clknet_leaf_75_clk_core``
+     - ``u_ahb.u_ack_sync.stage2_q`` to ``u_ahb.u_online_sync.stage1_q``,
+       ``u_repair.row_addr_q[4]`` to ``u_cdc.access_wdata_q[17]``
+   * - 2.0
+     - 18, 9, 22
+     - ``clknet_leaf_1_hclk`` (reset synchronizer), ``clknet_leaf_0_hclk``
+       (flag), ``clknet_leaf_164_clk_core``
+     - ``u_ahb.u_online_sync.stage1_q`` to ``u_ahb.u_ack_sync.stage1_q``,
+       ``u_regs.read_data_q[4]`` to ``g_bank[7].u_read.dq_q[0]``
+   * - 3.0
+     - 18, 9, 13
+     - ``clknet_leaf_4_hclk`` (reset synchronizer), ``clknet_leaf_0_hclk``
+       (flag), ``clknet_leaf_191_clk_core``
+     - ``u_ahb.held_index_q[7]`` to ``u_ahb.held_index_q[9]``,
+       ``u_sequencer.bank_addr_q[79]`` to ``u_sequencer.step_q[8]``
+   * - 3.1
+     - 36, 31, 27
+     - ``clknet_leaf_12_hclk`` (reset synchronizer), ``clknet_leaf_11_hclk``
+       (flag), ``clknet_leaf_42_clk_core``
+     - ``u_ahb.hrdata[28]`` to ``u_ahb.hrdata[10]``,
+       ``u_cdc.access_index_q[6]`` to ``u_cdc.access_index_q[5]``
+
+In releases 1.0 and 1.1 no ``hclk`` leaf could take both stages of the reset
+synchronizer, so they sit on two leaves. In release 3.1 the second stage of
+the core's copy was moved to the first stage's ``clk_core`` leaf. The
+``make eco2-spare-map-RELEASE`` map of each release shows the cells in use
+with their nets.
+
+The figures of each release before ECO 2 (run 034) and after it (run 041)
+are listed below. Slack is the worst over all modes, setup at slow and hold
+at fast, at each release's own period. Power and drop are those of the
+sign-off power check on the March window of the highest power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - March window (mW, drop)
+     - Nets routed again
+     - Scan flip-flops
+   * - 1.0
+     - +1.498, +1.497
+     - +0.056, +0.056
+     - 132.7, 1.177%
+     - 29
+     - 5,753
+   * - 1.1
+     - +1.460, +1.460
+     - +0.056, +0.056
+     - 132.7, 1.177%
+     - 29
+     - 5,754
+   * - 2.0
+     - +0.313, +0.313
+     - +0.064, +0.064
+     - 135.0, 1.189%
+     - 32
+     - 5,754
+   * - 3.0
+     - +0.607, +0.607
+     - +0.080, +0.083
+     - 158.5, 1.371%
+     - 31
+     - 5,754
+   * - 3.1
+     - +0.152, +0.152
+     - +0.085, +0.085
+     - 119.0, 0.986%
+     - 34
+     - 5,772
 
 12 Release 2.0, compact outline
 ===============================
@@ -1011,11 +1135,6 @@ recording sign-off run (run 039). What differs at the boundary from release
   reads the ID can tell the derivative from the 512-location releases.
 * Every clear takes 1,024 cycles, and ``BIST_RESULTm`` holds the first
   failing address in bits 9:0.
-* A register transfer answered ERROR after a core reset never runs. The
-  first transfer answered normally comes 5 to 7 ``hclk`` edges after
-  ``rst_core_n`` rises, and from the eighth edge on every transfer is
-  taken, so a host that polls after a core reset retries ERROR answers
-  until then (interface, sections 4.1 and 9).
 * ``clk_core`` runs at 8.70 ns, as in releases 1.0 to 2.0, with the same
   port budgets in ns.
 * The die is 2,940 by 1,973 um (5,800,620 um2), a core of 2,900 by 1,933 um

@@ -776,6 +776,14 @@ The flag of a classification can be read until the next start edge, so a
 host that reads the flag of every region lets the next start in only after
 it has read STATUS.
 
+8.2 ECO 2, register handshake after a core reset
+------------------------------------------------
+
+Releases 1.0, 1.1, 2.0, 3.0 and 3.1 carry ECO 2, which gives them the
+register handshake after a core reset of section 4.1 with its figures, at
+``clk_core`` of 8.70 ns and of 7.50 ns alike. Nothing else changes at the
+ports or registers. Release 4.0 has the same handshake in its RTL.
+
 9 Release 4.0, 1,024 locations
 ==============================
 
@@ -814,16 +822,6 @@ differences listed below. Every rule of sections 2 to 8 that names location
    * - Clear (section 5.1)
      - 512 write cycles, ends at ``T+513``
      - 1,024 write cycles, ends at ``T+1025``
-   * - Register transfers after a core reset (section 4.1)
-     - As built, a transfer whose address phase lies inside a core reset of
-       one ``clk_core`` period to one ``hclk`` period, released up to about
-       5 ns after that edge, can be answered ERROR and still run once the
-       core is out of reset (a START then sets START_IGNORED). The first
-       transfer answered normally has its address phase 3 to 5 ``hclk``
-       edges after ``rst_core_n`` rises. Release 1.0 behaves alike
-     - As section 4.1. A transfer answered ERROR never runs after the
-       reset, and the first one answered normally has its address phase 5
-       to 7 ``hclk`` edges after ``rst_core_n`` rises (at most 8)
    * - ``cap_ready`` and ``vd_ready`` after a core reset (section 4.1)
      - High in the cycle after edge ``R+515``
      - High in the cycle after edge ``R+1027``

@@ -323,6 +323,10 @@ request only when that level reads low, and its synchronizer resets to busy,
 so a late acknowledge of an access from before an ``ahb_hresetn`` is absorbed
 and never completes a new transfer. The core's request synchronizer resets to
 high, so a request raised before a core reset is never taken again after it.
+After a core reset the core goes online only once an offline acknowledge
+flag from the hclk side, through a two-flop synchronizer of its own, shows
+that the hclk side has seen the reset and holds no request (section 16.10,
+in releases 1.0 to 3.1 by ECO 2, section 12.2).
 
 7.3 Resets
 ----------
@@ -331,7 +335,9 @@ high, so a request raised before a core reset is never taken again after it.
 synchronizer. ``ahb_hresetn`` is the hclk domain's reset directly, because
 the fabric releases it on an hclk edge and the master may start a transfer in
 the first cycle after. It is timed as an AHB input with recovery and removal.
-What each reset alone does is given in the interface document, section 4.
+A second reset synchronizer, on ``hclk``, releases ``rst_core_n`` to the
+offline acknowledge flag, and ``ahb_hresetn`` resets neither. What each
+reset alone does is given in the interface document, section 4.
 
 7.4 Clock gating and scan
 -------------------------
@@ -543,7 +549,8 @@ hierarchy does not apply.
 
 Release 1.0 is signed off and its base layers are final. A change after it
 is made in metal alone, from the spare cells of section 10, and gets a
-number. Release 1.1 is release 1.0 with ECO 1.
+number. Release 1.1 is release 1.0 with ECO 1. ECO 2 is made on releases
+1.0, 1.1, 2.0, 3.0 and 3.1 alike, each on its own final database.
 
 12.1 ECO 1, region fail flag
 ----------------------------
@@ -620,6 +627,77 @@ flip-flop. The project runs no ATPG, so no fault coverage figure is given
 for either release. The reset leaf and the scan
 enable are chosen among nets that can take one more load under the
 library's fanout limit of 8.
+
+12.2 ECO 2, register handshake after a core reset
+-------------------------------------------------
+
+ECO 2 gives releases 1.0 to 3.1 the order of section 16.10: after a core
+reset the core takes no register request until the hclk side has confirmed
+that it has seen the reset and holds no request, so a transfer answered
+ERROR never runs. Its RTL change is release 4.0's, in ``rfc_ahb``,
+``rfc_cdc_bridge`` and the top level, and nothing else changes. The AHB-reset
+direction of section 16.10 needs two ``clk_core`` periods under 31 ns, which
+leaves 16.0 ns at 7.50 ns before the clock insertion and the wires of the
+two crossings take their share.
+
+The change is a metal-only ECO on the final database of each release, that
+of release 1.1 after ECO 1. One script makes all five: it finds every
+register by the RTL name of its output net and every other net by query,
+and takes free cells from three spare groups. The AHB side's reset
+synchronizer goes into the group nearest the middle of the slave's request
+and online copy registers that still holds two flip-flops, a MUX2 and an
+inverter, the flag into the nearest group with a flip-flop and a NOR2, and
+the core's copy of the flag into the group nearest the online register. The
+two stages of a synchronizer share a group. The cells are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Cell
+     - Inputs
+     - Function
+   * - INV
+     - the group's tie
+     - High level for the first stage
+   * - Scan flip-flops ``u_ahb.u_core_reset_sync.stage1_q``, ``stage2_q``
+     - high level, raw core reset, an ``hclk`` leaf
+     - Reset synchronizer of ``rst_core_n`` on ``hclk``
+   * - MUX2 bypass
+     - second stage, raw core reset, ``test_mode``
+     - Reset of the flag, ``rst_core_n`` in test mode
+   * - NOR2
+     - slave's online copy, request
+     - Next state of the flag
+   * - Scan flip-flop ``u_ahb.offline_ack_q``
+     - NOR2, the bypass, an ``hclk`` leaf
+     - Offline acknowledge flag
+   * - Scan flip-flops ``u_cdc.u_offline_ack_sync.stage1_q``, ``stage2_q``
+     - flag, a core reset leaf
+     - The core's copy of the flag, reset low
+   * - MUX2 online
+     - select the copy, ``u_cdc.online_q``, its old next state
+     - Next state of ``online_q``: the old one once the copy reads high,
+       held before
+
+The spare flip-flops hang on the ungated ``clk_core`` tree. The three on
+``hclk`` have their clock pin moved to the ``hclk`` tree. Both stages of a
+synchronizer go to one clock leaf, the one nearest the first stage that can
+take them under the library's fanout limit of 8, and where no leaf can, each
+stage goes to the nearest leaf that can take one more load, and sign-off's
+hold check covers the skew between them. The raw core reset and ``test_mode``
+are taken from the buffer trees behind their ports, at the net nearest the
+cell that can take the loads. The raw core reset then comes from the input of
+the core's reset synchronizer, and ``test_mode`` from its port net, because an
+inverter follows the port. The scan enable comes from the nearest net that
+drives the scan enable of a functional scan flip-flop. The three ``hclk``
+flip-flops join chain 15, the ``hclk`` chain, in the link that they lengthen
+least, in the order of the synchronizer, and the two ``clk_core`` flip-flops
+join a ``clk_core`` chain in the same way, so chain 15 gains three flip-flops,
+one other chain two, and the block stays full scan. Every touched net is
+routed again, with incremental global routing and detailed routing. The
+places, nets and figures of each release are given in the integration notes,
+section 11.2.
 
 13 Derivative: compact outline (release 2.0)
 =============================================
@@ -2391,9 +2469,9 @@ estimate of about 130 mW (section 16.6), and its drop of 1.045% leaves
 16.10 Register handshake after a core reset
 -------------------------------------------
 
-In release 4.0 the core takes no register request after a reset until the
-hclk side has confirmed that it has seen the core offline and holds no
-request. The hclk side keeps an offline acknowledge flag for this. A reset
+In release 4.0, and in releases 1.0 to 3.1 with ECO 2 (section 12.2), the
+core takes no register request after a reset until the hclk side has
+confirmed that it has seen the core offline and holds no request. The hclk side keeps an offline acknowledge flag for this. A reset
 synchronizer on ``hclk`` clears it asynchronously as ``rst_core_n`` falls,
 and once that synchronizer releases, the flag is loaded at every ``hclk``
 edge with the slave's synchronized copy of the core's online level low and
