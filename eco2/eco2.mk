@@ -219,8 +219,14 @@ ECO2_CHECK = $(MAKE) --no-print-directory VARIANT=$(1)_eco2 \
              BENCH_FILES='$(addprefix $(ECO2_DIR)/$(ECO2_SOURCE_$(1))/src/,$(shell cat tb/files.f))' \
              POWER_BENCH=$(ECO2_DIR)/lowpower/design.json
 
-# the start's own variant, for checks of the placement that the ECO keeps
-ECO2_START_CHECK = $(MAKE) --no-print-directory VARIANT=$(ECO2_START_$(1))
+# the variant that placed the release, for checks of the placement that the
+# ECO keeps. Release 1.1 keeps the placement of 1.0.
+ECO2_PLACED_base     := base
+ECO2_PLACED_eco1     := base
+ECO2_PLACED_compact  := compact
+ECO2_PLACED_fast     := fast
+ECO2_PLACED_lowpower := lowpower
+ECO2_START_CHECK = $(MAKE) --no-print-directory VARIANT=$(ECO2_PLACED_$(1))
 
 define eco2_signoff
 .PHONY: eco2-timing-report-$(1) eco2-views-$(1) eco2-spare-map-$(1) eco2-antenna-strict-$(1) signoff-eco2-$(1)
