@@ -811,7 +811,7 @@ sign-off power check on the March window of the highest power.
    * - 2.0
      - +0.313, +0.313
      - +0.064, +0.064
-     - 135.0, 1.189%
+     - 135.0, 1.188%
      - 32
      - 5,754
    * - 3.0

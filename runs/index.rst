@@ -425,3 +425,13 @@ utilization counts cells and SRAMs over the core.
      - 0 (DRC deck)
      - 715,750 (57.8%, 4.0)
      - 040_release_4_0_mended.rst
+   * - 041
+     - fc2611b (ECO script), b93ac53 (patches)
+     - ECO 2 on releases 1.0 to 3.1, metal only, recording sign-off of each (SIGNOFF PASS barbel_rfc-eco2, -eco1-eco2, -compact-eco2, -fast-eco2 and -lowpower-eco2, 30 passed each)
+     - +0.152 to +1.497 (3.1 to 1.0)
+     - 0
+     - +0.056 to +0.085
+     - not read (29 to 34 nets routed again incrementally, 0 router violations)
+     - 0 (DRC deck)
+     - unchanged, 0 cells added or moved
+     - 041_eco2.rst

@@ -31,6 +31,22 @@ barbel_rfc-compact,setup_slack_ns,0.313021
 barbel_rfc-compact,synth_cells,31723
 barbel_rfc-compact,timed_endpoints,43257
 barbel_rfc-compact,wire_length_um,5.24526e+06
+barbel_rfc-compact-eco2,bench_lanes,4
+barbel_rfc-compact-eco2,bench_region_cycles,519
+barbel_rfc-compact-eco2,cell_area_um2,701478
+barbel_rfc-compact-eco2,core_area_um2,3.03192e+06
+barbel_rfc-compact-eco2,die_area_um2,3.18354e+06
+barbel_rfc-compact-eco2,excepted_endpoints,3596
+barbel_rfc-compact-eco2,exceptions,14
+barbel_rfc-compact-eco2,hold_slack_ns,0.064438
+barbel_rfc-compact-eco2,max_delays_ns,48.7
+barbel_rfc-compact-eco2,period_ns,8.7
+barbel_rfc-compact-eco2,power_mw,135.021
+barbel_rfc-compact-eco2,region_overhead_cycles,7
+barbel_rfc-compact-eco2,setup_slack_ns,0.312861
+barbel_rfc-compact-eco2,synth_cells,31859
+barbel_rfc-compact-eco2,timed_endpoints,43301
+barbel_rfc-compact-eco2,wire_length_um,5.24816e+06
 barbel_rfc-deep,bench_capture_from_ns,11375.2
 barbel_rfc-deep,bench_capture_to_ns,29253.8
 barbel_rfc-deep,bench_dense_from_ns,171220
@@ -69,6 +85,38 @@ barbel_rfc-eco1,setup_slack_ns,1.46042
 barbel_rfc-eco1,synth_cells,31723
 barbel_rfc-eco1,timed_endpoints,43257
 barbel_rfc-eco1,wire_length_um,5.01691e+06
+barbel_rfc-eco1-eco2,bench_lanes,4
+barbel_rfc-eco1-eco2,bench_region_cycles,519
+barbel_rfc-eco1-eco2,cell_area_um2,686202
+barbel_rfc-eco1-eco2,core_area_um2,3.62511e+06
+barbel_rfc-eco1-eco2,die_area_um2,3.79215e+06
+barbel_rfc-eco1-eco2,excepted_endpoints,3596
+barbel_rfc-eco1-eco2,exceptions,14
+barbel_rfc-eco1-eco2,hold_slack_ns,0.055822
+barbel_rfc-eco1-eco2,max_delays_ns,48.7
+barbel_rfc-eco1-eco2,period_ns,8.7
+barbel_rfc-eco1-eco2,power_mw,132.739
+barbel_rfc-eco1-eco2,region_overhead_cycles,7
+barbel_rfc-eco1-eco2,setup_slack_ns,1.46042
+barbel_rfc-eco1-eco2,synth_cells,31859
+barbel_rfc-eco1-eco2,timed_endpoints,43301
+barbel_rfc-eco1-eco2,wire_length_um,5.02047e+06
+barbel_rfc-eco2,bench_lanes,4
+barbel_rfc-eco2,bench_region_cycles,519
+barbel_rfc-eco2,cell_area_um2,686202
+barbel_rfc-eco2,core_area_um2,3.62511e+06
+barbel_rfc-eco2,die_area_um2,3.79215e+06
+barbel_rfc-eco2,excepted_endpoints,3594
+barbel_rfc-eco2,exceptions,14
+barbel_rfc-eco2,hold_slack_ns,0.055807
+barbel_rfc-eco2,max_delays_ns,48.7
+barbel_rfc-eco2,period_ns,8.7
+barbel_rfc-eco2,power_mw,132.737
+barbel_rfc-eco2,region_overhead_cycles,7
+barbel_rfc-eco2,setup_slack_ns,1.49735
+barbel_rfc-eco2,synth_cells,31974
+barbel_rfc-eco2,timed_endpoints,43292
+barbel_rfc-eco2,wire_length_um,5.01875e+06
 barbel_rfc-fast,bench_lanes,4
 barbel_rfc-fast,bench_region_cycles,519
 barbel_rfc-fast,cell_area_um2,696679
@@ -85,6 +133,22 @@ barbel_rfc-fast,setup_slack_ns,0.606639
 barbel_rfc-fast,synth_cells,31815
 barbel_rfc-fast,timed_endpoints,43257
 barbel_rfc-fast,wire_length_um,5.26122e+06
+barbel_rfc-fast-eco2,bench_lanes,4
+barbel_rfc-fast-eco2,bench_region_cycles,519
+barbel_rfc-fast-eco2,cell_area_um2,696679
+barbel_rfc-fast-eco2,core_area_um2,3.03192e+06
+barbel_rfc-fast-eco2,die_area_um2,3.18354e+06
+barbel_rfc-fast-eco2,excepted_endpoints,3596
+barbel_rfc-fast-eco2,exceptions,14
+barbel_rfc-fast-eco2,hold_slack_ns,0.082567
+barbel_rfc-fast-eco2,max_delays_ns,47.5
+barbel_rfc-fast-eco2,period_ns,7.5
+barbel_rfc-fast-eco2,power_mw,158.548
+barbel_rfc-fast-eco2,region_overhead_cycles,7
+barbel_rfc-fast-eco2,setup_slack_ns,0.606553
+barbel_rfc-fast-eco2,synth_cells,31810
+barbel_rfc-fast-eco2,timed_endpoints,43301
+barbel_rfc-fast-eco2,wire_length_um,5.26438e+06
 barbel_rfc-lowpower,bench_capture_from_ns,6033.75
 barbel_rfc-lowpower,bench_capture_to_ns,13766.2
 barbel_rfc-lowpower,bench_dense_from_ns,118856
@@ -107,3 +171,25 @@ barbel_rfc-lowpower,setup_slack_ns,0.151704
 barbel_rfc-lowpower,synth_cells,32052
 barbel_rfc-lowpower,timed_endpoints,43461
 barbel_rfc-lowpower,wire_length_um,5.12833e+06
+barbel_rfc-lowpower-eco2,bench_capture_from_ns,6033.75
+barbel_rfc-lowpower-eco2,bench_capture_to_ns,13766.2
+barbel_rfc-lowpower-eco2,bench_dense_from_ns,118856
+barbel_rfc-lowpower-eco2,bench_dense_to_ns,126589
+barbel_rfc-lowpower-eco2,bench_idle_from_ns,165116
+barbel_rfc-lowpower-eco2,bench_idle_to_ns,194359
+barbel_rfc-lowpower-eco2,bench_lanes,4
+barbel_rfc-lowpower-eco2,bench_region_cycles,519
+barbel_rfc-lowpower-eco2,cell_area_um2,703256
+barbel_rfc-lowpower-eco2,core_area_um2,3.03192e+06
+barbel_rfc-lowpower-eco2,die_area_um2,3.18354e+06
+barbel_rfc-lowpower-eco2,excepted_endpoints,3660
+barbel_rfc-lowpower-eco2,exceptions,14
+barbel_rfc-lowpower-eco2,hold_slack_ns,0.085361
+barbel_rfc-lowpower-eco2,max_delays_ns,47.5
+barbel_rfc-lowpower-eco2,period_ns,7.5
+barbel_rfc-lowpower-eco2,power_mw,118.971
+barbel_rfc-lowpower-eco2,region_overhead_cycles,7
+barbel_rfc-lowpower-eco2,setup_slack_ns,0.151656
+barbel_rfc-lowpower-eco2,synth_cells,32097
+barbel_rfc-lowpower-eco2,timed_endpoints,43505
+barbel_rfc-lowpower-eco2,wire_length_um,5.13215e+06
