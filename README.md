@@ -264,7 +264,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, ECO 2's patches on the sources of 1.0, of 1.1 and 2.0, of 3.0 and of 3.1 with their lock, design and bench and the mutants of its new logic, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0, 3.0, 3.1 and 4.0 their placement, floorplan check, equivalence and early sign-off, the patches of 3.1 and 4.0 with their lock, design and bench, and the period check. It took 14 minutes from a clean clone with an empty HOME at `bbe1627` (28 passed, 1 open) |
+| `make ci` | Candidate table, sign-off lock, design, bench, coverage and mutants, ECO 1's patches applied to a copy with its lock, design and bench, ECO 2's patches on the sources of 1.0, of 1.1 and 2.0, of 3.0 and of 3.1 with their lock, design and bench and the mutants of its new logic, the three-lane bench, the flow through placement with its checks, equivalence of the placed netlist, the early sign-off, the scan and reset checks, for releases 2.0, 3.0, 3.1 and 4.0 their placement, floorplan check, equivalence and early sign-off, the patches of 3.1 and 4.0 with their lock, design and bench, and the period check. It took 20 minutes from a clean clone with an empty HOME at `4c45824` (29 passed, 1 open) |
 | `make place` | Synthesis, scan, floorplan, power grid, placement and reset trees |
 | `make fill` | Clock trees, routing, the ECO stage, finishing and the filled GDS |
 | `make signoff` | Every layout to its filled GDS, built side by side, ECO 2 on releases 1.0 to 3.1, then for each of the six releases as handed off the whole sign-off run with `--record`, every own check and the hand-off views, two sign-off or power runs at a time (logs in `build/signoff_eco2-base.log`, `build/signoff_eco2-eco1.log`, `build/signoff_eco2-compact.log`, `build/signoff_eco2-fast.log`, `build/signoff_eco2-lowpower.log` and `build/signoff_deep.log`); `RELEASE=1` runs the release bars instead. Before ECO 2 it took 201 minutes, with at most 37,475 MB of memory in use, on a 48 GB machine with no swap file (run 040); with ECO 2 it has not been run whole, and run 041's five sign-off runs took about 50 minutes each, two or three at a time |
